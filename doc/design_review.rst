@@ -1,0 +1,202 @@
+.. ============================================================================
+.. design_review.rst : review findings, fixes and coverage
+.. ============================================================================
+
+==============================
+Hawkshead-PoS design review
+==============================
+
+1 Findings
+==========
+
+The plan was reviewed before design work from the requirements and the plan
+alone, by working concrete cases through it. Findings DR-1 to DR-11 came from
+that review, DR-12 to DR-16 from a second review of the plan, and DR-17 was
+found while the specification was written. Each fix is now part of the
+Hawkshead-PoS specification and interface. Runs are named as the testbench
+names them, and a check marked planned does not exist yet.
+
+The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 9 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A read hits behind a write whose entry is at the memory controller.
+       The old tail's next pointer needs a read and a write of the
+       single-port tracker row. If the write's B retires the old tail first,
+       the retire finds no successor and the read and its line hang.
+     - High
+     - The link is a queued read-modify-write. The retire compares against
+       the queued links and takes the successor from them, and an entry is
+       not reused while a link to it is queued.
+     - Pipeline model. ``+test=ordering`` with the old tail's completion
+       swept over cycles 0 to 4 after the hit.
+   * - DR-2
+     - A lookup took a read and a write of the table and a retire took two
+       more, so at 0.25 requests per slice per cycle the table was busy in
+       every cycle and the backlog grew.
+     - High
+     - A retire reads and writes one way only, in cycles without a lookup
+       read and never the way being allocated. One allocate and one retire
+       update may be in flight, and the lookup compares against both.
+     - Pipeline model. ``+test=workload`` (``requests_per_kcycle`` at least
+       1000). ``+test=ordering`` with lookups and retires on one set.
+   * - DR-3
+     - A fifth line of one set in one slice reached the allocate with no hit
+       and no free way, and the plan had no action. Overwriting a way breaks
+       the line order, and a retry every second cycle starves the retire
+       that would free a way.
+     - High
+     - A park queue of four holds such misses with their tracker entries.
+       Younger requests to a parked set park behind them, a retire that
+       frees a way in the set wakes the oldest, and a full queue stops the
+       lookups.
+     - Both models. ``+test=ordering`` with six requests to one set of one
+       slice, including a hit in that set.
+   * - DR-4
+     - A one-beat write to the upper half never had both beats buffered, so
+       it was never dispatched or answered, and its port's B order stopped.
+       A WRAP write from the upper half put its beats in the wrong banks.
+     - High
+     - The bank follows address bit 5. A half that the burst does not write
+       is marked present with its strobes clear. The memory port always
+       moves whole lines, and a read returns only the beats it asked for.
+     - ``+test=ordering`` with single beats to each half, WRAP bursts from
+       the upper half and narrow beats.
+   * - DR-5
+     - After a core reset in mid-traffic, a table way still holds a line
+       with a tail pointer into the emptied tracker. The next request to
+       that line hits and is never dispatched. At power-up the table is
+       unknown.
+     - High
+     - After the release, each slice clears all 32 sets of its four ways in
+       32 cycles and holds ``req_ready`` low meanwhile. The SRAM models
+       power up unknown.
+     - ``+test=reset_core`` with an access in the first cycle after the
+       clear. ``+test=reset_all``. Four-state simulation after each reset
+       (planned). Netlist runs from random starts at sign-off (planned).
+   * - DR-6
+     - A core reset that falls while an ingress ready is high from a flop
+       lets the master finish a handshake that the block never records. A
+       reset between the two W beats of a write lets the next write's first
+       beat be taken as the second.
+     - Medium
+     - Every valid and ready output of a port is forced low from the
+       assertion of its reset. ``core_rst_n`` also resets the mesh masters
+       and the memory controller. The Lite port is closed while either
+       reset is asserted.
+     - ``+test=reset_core``, ``+test=reset_lite`` and ``+test=reset_all``,
+       each at the minimum length.
+   * - DR-7
+     - The read data of ``m_axi_r`` is about 270 wires, and a 12-um channel
+       has 187 M7 tracks, fewer after the power via stacks.
+     - High
+     - The bus runs north on M7 over ``u_slice1``, which offers about 1,300
+       tracks over a span of 176 um that needs no repeater.
+     - Top global route with no overflow (planned). Floorplan check of the
+       routing layers (planned).
+   * - DR-8
+     - A slice of 84 x 166 um gives 7,530 um2 at 54%. Macros and flops take
+       about 5,700 um2, which leaves too little for the other 20,600 cells.
+     - Medium
+     - The first floorplan uses 88 x 176 um per slice and a die of 412 x
+       258 um. The outline is set again from the first synthesis.
+     - Utilization check of the placed slice (planned). Die-area goal at
+       RTL freeze (planned).
+   * - DR-9
+     - The SRAM Liberty is typical only. At SS the clock to output is about
+       305 ps against the 240 ps planned, and the setup about 70 ps. The
+       50-ps hold time needs a buffer on most of the 813 SRAM inputs of a
+       slice, which no budget counted.
+     - Medium
+     - The SDC derates the SRAM arcs by 1.4 late at SS and 0.8 early at FF.
+       The hold buffers are in the cell and area budgets.
+     - Sign-off timing at SS and FF with those derates (planned). The
+       timing record marks SRAM paths as estimates.
+   * - DR-10
+     - The completion port has no ready, and a slice can receive more than
+       one completion in a cycle (a last R beat and a B) while the retire
+       takes one per cycle.
+     - Medium
+     - Each completion sets a pending bit of its tracker entry, and the
+       retire picks pending bits. The memory port is never stalled.
+     - ``+test=ordering`` with back-to-back R and B completions into one
+       slice. ``+test=workload``.
+   * - DR-11
+     - The dispatch register needed the request's fields from the tracker
+       row written in cycle 4. A read would take one of the two cycles kept
+       for wire stages.
+     - Low
+     - A miss with an empty ready queue goes from the allocate stage
+       straight into the dispatch register.
+     - ``+test=first_dispatch`` (``first_dispatch_cycles`` at most 10).
+       Pipeline model.
+   * - DR-12
+     - One slice has 64 writes and 32 reads at the memory controller. Its B
+       responses come in 64 consecutive cycles and a last R beat every
+       second cycle, so 96 completions meet one input without a ready in 64
+       cycles. Completions are lost and their lines hang.
+     - High
+     - Each slice has two completion inputs, ``cmpl_rd_`` and ``cmpl_wr_``.
+       Each sets its own pending bit in the cycle it arrives, so neither
+       needs a queue or a stall.
+     - ``+test=ordering`` with back-to-back R and B completions.
+       ``+test=workload``. ``+test=random``.
+   * - DR-13
+     - A core reset asserted just before a ``lite_clk`` edge drops the Lite
+       ready within the cycle, so the master can see a handshake that the
+       block never recorded. A barrier accepted a cycle earlier loses its
+       command, ready can rise again while the core is still held, and a
+       short core reset can be missed by the Lite side.
+     - Medium
+     - The Lite side sees the core reset through ``sync_bit`` and closes at
+       a ``lite_clk`` edge. An access waiting for the core is answered with
+       SLVERR. The port reopens after the core's release and table clear.
+       Each reset has a minimum length.
+     - ``+test=reset_lite`` with a core reset in each phase of a Lite
+       transfer. ``+test=reset_all``.
+   * - DR-14
+     - The top's 2.0% share of IR drop was measured with only the 16 mW of
+       its read-return banks. The slices' 56 mW of SRAM power and 104,000
+       cells were missing, so both levels could pass their shares while the
+       total drop exceeds 3%.
+     - High
+     - The top's IR analysis loads each slice with its own total power at
+       its supply pins, and fails when a partition has no load.
+     - Top IR analysis at sign-off (planned).
+   * - DR-15
+     - A write is answered OKAY on its ingress port, and the memory
+       controller later answers SLVERR. The memory B served only as a
+       completion, so the failure was reported nowhere.
+     - Medium
+     - ERROR bit 0 is set from the memory B, ERROR_ADDR keeps the first
+       failing write's address and ERROR_COUNT counts the failures.
+     - ``+test=lite`` with SLVERR and DECERR from memory after the early
+       response. ``+test=random``.
+   * - DR-16
+     - The throughput figure did not say which event is counted or when. A
+       block that loses one memory cycle in 100 still accepts every request
+       of a 10,000-cycle run into its buffers and scores 1000. Counting
+       early responses also flatters it.
+     - Medium
+     - The figure counts line transfers completed at the memory port over
+       10,000 cycles after a warm-up of 2,000, rounded down, at a memory
+       latency of 20 cycles. The run fails if occupancy grows by more
+       than 64.
+     - ``+test=workload``.
+   * - DR-17
+     - A request accepted before a barrier waits in its ingress register
+       because its slice is full. If the epoch were taken at the crossbar
+       entry, the request would join the new epoch, and a younger request
+       to another slice could be dispatched first.
+     - Medium
+     - A request takes its epoch at its ingress handshake.
+     - ``+test=barrier`` with a request held at its ingress port by a full
+       slice when the barrier is written (planned).

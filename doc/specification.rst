@@ -1,0 +1,791 @@
+.. ============================================================================
+.. specification.rst : design of the point-of-serialization block
+.. ============================================================================
+
+==============================
+Hawkshead-PoS specification
+==============================
+
+1 Design
+========
+
+Hawkshead-PoS is the point of serialization in front of one memory
+controller. Every read and write to the controller's range is ordered here
+per 64-byte line, and a write is answered as soon as its data is held in the
+block. Two AXI4 ingress ports from the coherent mesh feed a steering
+crossbar, which hashes each line address to one of four slices. A slice looks
+the line up in its address-match table, chains the request behind older
+requests to the same line, and dispatches it to the memory controller when
+the line is free. Read data returns through a buffer at the top.
+
+The block is built on ASAP7 with the restricted cell list of section 13, at
+800 MHz. It has about 121,000 placed cells and 32 SRAMs. Timing is signed
+off at SS (0.63 V, 100 C) with 5% OCV, and hold also at FF. The targets come
+from the Hawkshead-PoS requirements. What is seen at the ports and registers
+is given in the Hawkshead-PoS interface.
+
+1.1 Levels
+----------
+
+The design has two levels, listed below. The cell counts are the estimates of
+the requirements, to be replaced by the first synthesis.
+
+===============  ===================  ======================================  =====================
+Level            Kind                 Placed                                  Estimate
+===============  ===================  ======================================  =====================
+hawkshead_pos    top                  once                                    17,000 cells, 4 SRAMs
+pos_slice        hardened partition   4 times, ``u_slice0`` to ``u_slice3``   26,000 cells, 7 SRAMs
+===============  ===================  ======================================  =====================
+
+The slice is instantiated without parameter overrides, so its tracker size
+is the package constant ``TRACKER_ENTRIES`` (64 to 128, now 128).
+
+1.2 Targets
+-----------
+
+The sign-off targets are listed below. The port budgets are given in the
+Hawkshead-PoS integration notes, section 3.
+
+=================================  ==============================================
+Target                             Value
+=================================  ==============================================
+Corners                            SS 0.63 V 100 C (setup and hold), FF (hold)
+On-chip variation                  5% early and late on cells and nets
+Clock uncertainty                  Setup 3% of each period, hold 8 ps
+Modes                              ``func`` and ``shift`` (100 MHz)
+Utilization in the partition       54%
+Channels between partitions        12 um at most
+Routing layers                     Partition M1 to M5, top M1 to M7, power M8 and M9
+Static IR drop                     3% per rail in total
+Cells off the restricted list      0 at every level, clock tree included
+SLVT share                         25% of standard-cell instances at most, per level
+=================================  ==============================================
+
+2 Clocks and modes
+==================
+
+The block has three clocks. The SDC name of each clock is its port name.
+
+==========  ==========  ======  =================================================
+Clock       Functional  Shift   Relation
+==========  ==========  ======  =================================================
+core_clk    1.25 ns     10 ns   Main clock
+lite_clk    2.5 ns      10 ns   ``core_clk`` divided by two, rising edges aligned
+pt_clk      1.0 ns      10 ns   Asynchronous to both
+==========  ==========  ======  =================================================
+
+``lite_clk`` is divided from ``core_clk`` in the clock controller outside the
+block and is timed as synchronous to it. Every path between the two is a
+single-cycle path of ``core_clk``, because a rising edge of ``lite_clk``
+always coincides with one of ``core_clk``. No signal crosses between
+``pt_clk`` and the other clocks.
+
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
+``test_mode`` are 1 and every clock runs at 100 MHz. The clock uncertainty of
+section 1.2 applies in both modes.
+
+3 Slice
+=======
+
+3.1 Units
+---------
+
+Each slice starts a lookup at most every second cycle. The slice contains the
+units below.
+
+=============  ==============================================================
+Unit           Function
+=============  ==============================================================
+request queue  Registers ``req_`` and ``wdata_`` at the boundary and holds
+               requests until the lookup takes them
+match table    Four ways of 32 sets, one ``sram_32x46`` per way
+tracker        ``TRACKER_ENTRIES`` rows in one ``sram_128x64``, per-entry state
+               in flops
+write buffer   64 lines in two ``sram_64x256`` banks, strobes in flops, free list
+dispatch       Ready queue of tracker entries, drives ``disp_`` and ``mwdata_``
+retire         Pending bits from ``cmpl_``, advances the line's list, frees the
+               entry and updates the table
+park queue     Up to four misses whose set is full (``PARK_DEPTH``)
+=============  ==============================================================
+
+The line address is address bits [39:6]. The set is line bits [4:0] and the
+tag is line bits [33:5], so the slice hash may use any line bits.
+
+3.2 Table and tracker rows
+--------------------------
+
+A table way holds one line per set in the 46-bit word below.
+
+=====  ============  ============================================
+Bits   Field         Content
+=====  ============  ============================================
+28:0   tag           Line address bits [33:5]
+29     valid         The way holds a line
+36:30  tail          Tracker index of the line's youngest request
+44:37  count         Requests of the line held in the slice
+45     spare         Written 0
+=====  ============  ============================================
+
+A tracker row holds one request in the 64-bit word below. The per-entry
+state, the two pending bits included, is kept in flops.
+
+=====  ============  ============================================
+Bits   Field         Content
+=====  ============  ============================================
+33:0   line          Line address
+39:34  tag           Sequence slot or read-return line
+40     port          Ingress port
+41     write         1 for a write
+48:42  next          Tracker index of the next request of the line
+50:49  way           Table way of the line
+56:51  buffer        Write-buffer line
+63:57  spare         Written 0
+=====  ============  ============================================
+
+All SRAMs are single-port with no write mask, so every partial update is a
+read followed by a write of the whole word.
+
+3.3 Lookup and allocate
+-----------------------
+
+The lookup reads all four ways in one cycle. The allocate takes the next
+cycle and is fixed to one cycle. It resolves the hit, picks a free way,
+compares against the table updates in flight, and writes the chosen way with
+the new tail pointer and count. A lookup two cycles later therefore sees the
+update. At most one allocate update and one retire update are in flight, and
+the lookup and both updates compare against each other.
+
+A miss allocates a way and a tracker entry and is ready to dispatch at once.
+It goes straight from the allocate stage into the dispatch register when the
+ready queue is empty, so the first dispatch needs no tracker read.
+
+A hit appends the request to the line's list and waits. The new tail goes
+into the table in the allocate cycle. The old tail's next pointer is written
+by a read and a write of its tracker row, queued as a link update. A retire
+compares against the queued link updates and takes the successor from there
+if the row is not yet written. An entry is not reused while a link update to
+it is queued.
+
+3.4 Park queue
+--------------
+
+A miss whose set has no free way goes to the park queue with its tracker
+entry and holds no table cycles. A younger request to a parked set parks
+behind it, which keeps the order of each line. A retire that clears a way in
+that set wakes the oldest parked request. Other requests go on, since order
+between different lines is free inside a slice. When the park queue is full,
+the slice starts no lookup.
+
+3.5 Retire
+----------
+
+At most one request per line is at the memory controller. Its completion
+(last R beat or B) arrives on ``cmpl_rd_`` or ``cmpl_wr_`` and sets a pending
+bit of its tracker entry in the same cycle. The two inputs have separate
+pending bits, so both may arrive in every cycle and neither needs a queue or
+a stall. The retire takes one pending entry per cycle, makes the next request
+of the list ready, frees the entry, and decrements the way's count. It reads
+and writes back one way only, in cycles in which no lookup reads, and never
+the way that the allocate is writing. It clears valid when the count reaches
+zero. A write completion with an error raises ``stat_wr_error`` with the
+write's line.
+
+3.6 Write buffer
+----------------
+
+The write buffer holds 64 lines. Bank 0 holds the half with address bit 5
+clear and bank 1 the other half, so the bank follows the address and not the
+beat number. The strobes are kept in flops, 64 bits per line, behind one
+``clock_gate`` per line. A one-beat write marks the other half present with
+its strobes clear. A write is dispatched only when both halves are present,
+and its W beats follow on ``mwdata_`` with no gap. The early response is sent
+on ``wresp_`` only after the write has been appended to its line and both
+halves are present, so a later read of the line waits behind the write.
+
+3.7 Table clear
+---------------
+
+SRAM contents are not reset. After ``core_rst_n`` is released, each slice
+writes zero to all 32 sets of the four ways in parallel. It holds
+``req_ready`` low and ``stat_clear_busy`` high for those 32 cycles.
+
+4 Top
+=====
+
+4.1 Units
+---------
+
+The top contains the units below.
+
+==================  ==========================================================
+Unit                Function
+==================  ==========================================================
+ingress port (2)    AXI4 slave, skid registers, burst check, read-return line
+                    and write sequence allocation
+steering crossbar   Hash, per-slice round-robin of both ports, W beats steered
+                    in AW order
+barrier epoch       Holds younger AR and AW until older requests have
+                    dispatched
+memory port         AR and AW arbitration over the slices, W beat select in AW
+                    order, R and B routing
+read-return buffer  Four ``sram_64x256``, a beat-0 and a beat-1 bank per port
+response merge      Early B from four slices to two ports, in AW order per port
+Lite registers      AXI4-Lite slave on ``lite_clk``, control, barrier, status
+                    and counters
+pass-through        576-bit path on ``pt_clk``, two register stages
+==================  ==========================================================
+
+4.2 Ingress and crossbar
+------------------------
+
+Resources are reserved before a request is accepted, so that the ingress
+stalls instead of a slice. A read reserves a read-return line of its port at
+the ingress, in AR order. A write reserves a sequence slot of its port in the
+response merge, in AW order. The crossbar forwards a request to a slice only
+when ``req_ready`` shows a tracker entry and, for a write, a buffer line. It
+arbitrates each slice between the two ports round robin. The AR and AW
+queues of one port are independent. W beats of a port are steered in that
+port's AW order, and each write's beats only after its slice has accepted
+the write's request.
+
+4.3 Barrier epoch
+-----------------
+
+The core keeps a queue of up to four epochs, the current one included, each
+with a count of its requests that have not yet dispatched. A request takes
+the current epoch at its ingress handshake. Requests of an epoch are held at
+the crossbar until every older epoch's count is zero. A dispatch at
+``m_axi_`` always decrements the oldest epoch, since only its requests can be
+past the crossbar. Illegal bursts are not counted.
+
+The Lite side passes a barrier to the core by a four-phase request and
+acknowledge pair of level flops, timed as synchronous paths. The request is
+raised, the core closes the epoch and raises the acknowledge, and both then
+return low in turn. The Lite B follows the acknowledge. A barrier made while
+four epochs are kept waits, with its B, until the oldest has drained. The
+clear of the counters and of the ERROR bits uses the same pair.
+
+4.4 Memory port
+---------------
+
+AR and AW are arbitrated over the four slices on separate channels, round
+robin, through an arbitration register and an output register. W beats are
+selected in AW order with no bubble between writes from different slices. R
+beats are written into the read-return buffer, beat 0 and beat 1 into the
+banks of the port named in the ID. The last R beat is sent to ``cmpl_rd_`` of
+the slice named in the ID, and each B to ``cmpl_wr_`` with ``cmpl_wr_error``
+set when ``bresp`` is not OKAY. ``m_axi_rready`` and ``m_axi_bready`` are
+always 1 outside reset.
+
+4.5 Read-return buffer and response merge
+-----------------------------------------
+
+Each port has 64 read-return lines in two banks, one for beat 0 and one for
+beat 1 of the line. R data from ``m_axi_r`` is written at one beat per cycle
+with priority over reads. A port's R channel reads the head line in AR order
+once its data is complete, and can return one beat per cycle. Each port has
+64 sequence slots in AW order. A ``wresp_`` from any slice marks its slot
+done, and B is given in slot order. An illegal write's slot is marked done
+once its W beats are drained.
+
+4.6 Lite registers
+------------------
+
+The Lite registers are on ``lite_clk``. CONTROL is in the Lite domain. Status,
+counters and error registers are in the core domain and are read directly,
+since the clocks are synchronous. The map is given in the Hawkshead-PoS
+interface, section 6.
+
+4.7 Pass-through
+----------------
+
+The 576-bit pass-through has two register stages on ``pt_clk``, one in the
+west strip and one in the east strip, for a fixed latency of two cycles. It
+shares nothing with the rest of the block but the supply and the upper
+layers.
+
+5 Clocking
+==========
+
+``core_clk`` drives the top's registers, the four slice clock pins and the
+four read-return SRAMs. The SRAM clock pins are hung on the register tree
+after the tree is built, so that their arrival matches the registers that
+drive them. The insertion delay of the slice is taken from its Liberty view
+and balanced at the top, so that the top's registers at the slice boundary
+and the slice's own registers see the same mean arrival. The residual skew is
+taken from the slice's 450 ps at its pins (Hawkshead-PoS integration notes,
+section 6.2).
+
+``lite_clk`` has a small tree, balanced against ``core_clk`` at the registers
+where the two domains meet. ``pt_clk`` reaches both strips, with the port
+registers within 50 ps of its mean arrival. Clock-tree buffers, inverters and
+clock gates are RVT or LVT. The write buffer's strobe registers are clock
+gated per line through ``clock_gate``, whose test enable is ``scan_en``.
+
+6 Resets
+========
+
+6.1 Scheme
+----------
+
+Each domain has its own active-low reset (``core_rst_n``, ``lite_rst_n``,
+``pt_rst_n``). A reset is asserted asynchronously and released through a
+``reset_sync`` in its domain, which ``test_mode`` bypasses. Functional flops
+use synchronous reset from the synchronized tree, because the kit's scan
+flops have no reset pin. The slice samples the synchronized core reset into
+its own reset flops and resets every functional flop from them.
+
+No port accepts a transfer while the logic behind it is in reset, so the
+valid and ready outputs of each port are gated with the synchronized reset,
+which falls at the assertion without a clock edge. ``core_rst_n`` is also the
+reset of the three AXI4 interfaces, so the mesh masters and the memory
+controller are reset with the core domain. The Lite logic takes the core's
+state through a ``sync_bit`` and closes its port at a ``lite_clk`` edge while
+the core is in reset or clearing its tables. Commands cut by a core reset are
+answered with SLVERR.
+
+6.2 Minimum lengths
+-------------------
+
+Each reset must last long enough for every clock, pipeline and handshake
+that it clears. Within a domain one edge under reset clears every pipeline,
+so the longest chain is the handshake with another domain. The chains are
+listed below with the minimum lengths of the Hawkshead-PoS interface,
+section 7.1.
+
+==========  ==========================================================  ===========  ===========
+Reset       Longest chain                                               Chain        Minimum
+==========  ==========================================================  ===========  ===========
+core_rst_n  The Lite side sees the core in reset through ``sync_bit``   10 core_clk  16 core_clk
+            (3 ``lite_clk``) and drops a pending command request
+            (2 ``lite_clk``)
+lite_rst_n  Lite flops reset (1), the core drops its acknowledge (1),   3 lite_clk   8 lite_clk
+            the Lite port is idle (1)
+pt_rst_n    Both register stages reset at the next edge (1), with one   2 pt_clk     8 pt_clk
+            more edge for the reset to arrive before it (1)
+==========  ==========================================================  ===========  ===========
+
+The core reset must outlast the Lite side's view of it, because a core that
+left reset while a command request was still high would carry out the
+command after the reset. Each minimum covers its chain at least 1.6 times,
+and the core and Lite resets share one length of 20 ns.
+
+7 Scan
+======
+
+Scan flops are swapped in after the floorplan, and the chains are stitched by
+location after a first global placement. Each clock domain has chains of its
+own, so no chain crosses a clock. The chains are assigned as follows.
+
+=====  ==========  =========================================  ================
+Chain  Clock       Registers                                  Length
+=====  ==========  =========================================  ================
+0      core_clk    Top, core domain                           planned
+1      lite_clk    Lite registers                             planned
+2      pt_clk      Pass-through stages                        1,152 estimated
+3-6    core_clk    ``u_slice0`` to ``u_slice3``, one each      5,400 estimated
+=====  ==========  =========================================  ================
+
+No chain ends on the first stage of a synchronizer. The slice chains run
+through the slice's own ``scan_in`` and ``scan_out`` to the top ports.
+``scan_en`` gets a buffer tree. The kit's scan flop has only an inverted
+output, so a chain may invert between flops, and the shift simulation takes
+each chain's parity from the stitched netlist. In the RTL, ``scan_out`` is
+tied to 0.
+
+8 Memories
+==========
+
+The block uses 32 SRAMs of the kit's ASAP7 set, listed below.
+
+====================  ===================  ============  ============  ==========
+Use                   Macro                Count         Size (um)     Power (mW)
+====================  ===================  ============  ============  ==========
+match table way       ``fakeram_32x46``    4 per slice   6.08 x 11.2   1
+tracker               ``fakeram7_128x64``  1 per slice   16.72 x 21.6  2
+write buffer bank     ``fakeram7_64x256``  2 per slice   33.25 x 46.8  4
+read-return bank      ``fakeram7_64x256``  4 at the top  33.25 x 46.8  4
+====================  ===================  ============  ============  ==========
+
+Each macro sits behind a wrapper (``sram_32x46``, ``sram_128x64``,
+``sram_64x256``) with ports ``clk``, ``ce``, ``we``, ``addr``, ``wdata`` and
+``rdata``. Read data appears after the clock edge of a read cycle and holds
+until the next read. The project's simulation models power up unknown. The
+macros are single-port, have no write mask, and have all pins on the left
+edge in M4. Their Liberty views are typical only, so timing through them is
+an estimate (section 12.9).
+
+SRAM power is 14 mW per slice and 16 mW at the top, 72 mW in all.
+
+9 Floorplan
+===========
+
+9.1 Die
+-------
+
+The first floorplan follows the data flow from the north edge to the south
+edge. Its regions are listed below. Section 12 derives the sizes, which are
+set again from the first synthesis.
+
+=====================  ================  ==========================================
+Region                 Size (um)         Content
+=====================  ================  ==========================================
+die                    412 x 258         Outline at 1.6 to 1
+north band             412 x 60          Ingress ports (port 0 west, port 1 east),
+                                         Lite registers and barrier in the centre,
+                                         crossbar output registers above each
+                                         slice, read-return banks beside their port
+slice row              4 x (88 x 176)    ``u_slice0`` to ``u_slice3`` west to east,
+                                         all in R0, 12-um channels
+south band             412 x 22          Memory port, completion routing
+west and east strips   12 x 176          Pass-through stages 1 and 2
+=====================  ================  ==========================================
+
+The read-return banks are turned so that their pin edge faces their port's
+logic. The pin plan by edge is given in the Hawkshead-PoS integration notes,
+section 2.
+
+9.2 Slice
+---------
+
+In each slice, requests enter on the north edge and dispatches leave on the
+south edge. The four table SRAMs sit near the north edge, the tracker at mid
+height, and the two write-buffer banks are stacked along the east edge with
+their pins towards the logic. Each macro has a halo on its pin edge for the
+hold buffers of section 12.9.
+
+9.3 Layers
+----------
+
+Partitions route M1 to M5, with pins on M4 and M5. The top routes M1 to M7.
+M8 and M9 carry the top's power mesh. Each level has M1 and M2 rails and M5
+straps, and the mesh reaches them through via stacks only, so M6 and M7 stay
+free for the top's buses. The pass-through runs west to east on M6 over the
+slices, with repeaters in the three channels. The read data from
+``m_axi_r`` runs north on M7 over ``u_slice1``.
+
+10 Power
+========
+
+10.1 Grid
+---------
+
+Every level has M1 and M2 rails under the cell rows and M5 straps. The slice's
+supply pins are its M5 straps. The top adds VDD and VSS straps on M8 (east to
+west) and M9 (north to south), which reach the M5 straps of the top and of
+the slices by via stacks through M6 and M7. The stacks take a few M6 and M7
+tracks at each crossing, and no M6 or M7 strap is used.
+
+10.2 Bumps
+----------
+
+The supply enters through bumps on the M9 straps. The bumps are 16 x 16 um
+pads in five rows at y = 29, 79, 129, 179 and 229 um. In each row they stand
+25 um apart, from x = 31 um to x = 381 um, and the rails alternate by column
+(VDD in the column at x = 31 um). Each rail therefore has a bump every 50 um
+in both directions, with 40 VDD and 35 VSS bumps in all. An M9 strap of the
+same rail runs under each column. The top's IR analysis takes the strap
+points under each pad as its sources.
+
+10.3 IR drop
+------------
+
+The 3% limit per rail is shared between the levels, since their drops add.
+The shares are listed below.
+
+=============  ========  ===================================================
+Level          Share     Measured from
+=============  ========  ===================================================
+pos_slice      1.0%      Its supply pins, with its own cells and SRAMs
+hawkshead_pos  2.0%      The bumps to the partition pins
+=============  ========  ===================================================
+
+The top's share covers the drop to the slices' supply pins, so it must be
+measured with the slices' current flowing. The top's analysis therefore loads
+each slice with its own total power, taken from that slice's power run, at
+its supply pins, together with the top's own cells and its four read-return
+banks. The analysis fails when a partition has no load. The slice's SRAMs
+alone are 56 mW of the 72 mW of SRAM power, so leaving them out would hide
+most of the drop. Both analyses take their activity from the testbench's
+workload run.
+
+11 Budgets
+==========
+
+The budgets below share the targets of section 1.2 out between the levels.
+The limits files hold a ceiling of twice each cell estimate. The throughput
+and first-dispatch goals are given in the Hawkshead-PoS interface, section 8.
+
+===============  ======================  ======================
+Item             ``pos_slice``           ``hawkshead_pos``
+===============  ======================  ======================
+Cells            26,000                  17,000
+SRAMs            7                       4
+Static IR drop   1.0% from its pins      2.0% from the bumps
+Utilization      54%                     set by the die
+===============  ======================  ======================
+
+12 Derivations
+==============
+
+12.1 Slice outline
+------------------
+
+The slice area is taken from its macros, its flops and its other cells, at
+54% utilization. The figures below are estimates from the plan, to be
+replaced by the first synthesis.
+
+=============================================  ===========  ============
+Content                                        Count        Area (um2)
+=============================================  ===========  ============
+``fakeram_32x46``, 6.08 x 11.2                 4            272
+``fakeram7_128x64``, 16.72 x 21.6              1            361
+``fakeram7_64x256``, 33.25 x 46.8              2            3,113
+Scan flops, ``SDFHx1`` at 0.365 um2            5,400        1,970
+Other cells at 0.125 um2 on average            20,600       2,575
+Taps                                           about 3,300  100
+Total                                                       8,391
+=============================================  ===========  ============
+
+Of the 5,400 flops, 4,096 hold the write-buffer strobes (64 lines of 64
+bytes). At 54%, 8,391 um2 needs a core of about 15,500 um2. An outline of
+84 x 166 um would give only 7,530 um2 at 54%, which leaves about 0.09 um2
+per other cell against the 0.125 um2 assumed.
+
+12.2 Die and bands
+------------------
+
+The four slices stand in one row between the two strips, with the north
+band above and the south band below. For a slice of width *w* and height *h*,
+the die is 4 *w* + 60 um wide (two strips and three channels of 12 um) and
+*h* + 82 um tall (bands of 60 and 22 um). A ratio of 1.6 with
+*w* x *h* = 15,500 um2 gives *h* = 176 um and *w* = 88 um. The slice of
+88 x 176 um (15,488 um2) is then at 54.2%. Its height holds the two
+write-buffer banks stacked on the east edge (93.6 um) beside the table and
+the tracker, and its width leaves 54.75 um beside the banks for logic. The
+die is 24 + 352 + 36 = 412 um wide and 60 + 176 + 22 = 258 um tall, a ratio
+of 1.60.
+
+The north band is set by the read-return banks, 46.8 um high, with about
+6.6 um above and below for the rows of their hold buffers and the ingress
+logic. The south band holds the memory port, about 1,200 flops and
+its select logic, or about 1,000 um2 of its 9,064 um2. Its height is set by
+the horizontal tracks for the buses from the slices. Each slice brings about
+360 wires (``disp_``, ``mwdata_`` and ``cmpl_``) to the memory port, and the
+band's 22 um give 458 M4 and 343 M6 tracks. The W beat select is therefore
+spread along the band, so that no cut carries more than about two slices'
+buses. The top may also route M6 over the south end of the slices.
+
+12.3 Channels
+-------------
+
+The channels are 12 um, the largest the requirements allow. No bus runs
+north to south in a channel. Each channel holds the 576 pass-through
+repeaters of its crossing, about 42 um2 of ``BUFx2`` in 2,112 um2, and the
+via stacks of the power mesh. The pass-through runs about 390 um from the
+west strip to the east strip on M6 (11.9 ohm/um and 0.176 fF/um). Unrepeated,
+that is about 120 ps of wire delay and 69 fF, which is inside the 1.0-ns
+period but gives a slow slew. One repeater per channel cuts the run into
+segments of about 100 um.
+
+12.4 Tracks over the slices
+---------------------------
+
+M6 and M7 have a pitch of 0.064 um. The tracks available to the top's buses
+are listed below.
+
+================================  ==========  ========  ======================
+Place                             Width (um)  Tracks    Use
+================================  ==========  ========  ======================
+channel, M7                       12          187       none planned
+over ``u_slice1``, M7             88          1,375     ``m_axi_r``, 277 wires
+over the slice row, M6            176         2,750     ``pt_din``, 576 wires
+================================  ==========  ========  ======================
+
+``m_axi_r`` carries 277 wires (256 data, 16 ID, 2 response, last, valid and
+ready). A channel has only 187 M7 tracks, fewer after the power via stacks,
+so the bus runs over ``u_slice1``. There it takes about 21% of the 1,300
+tracks left after the via stacks. Its 176-um span on M7 (12.5 ohm/um,
+0.147 fF/um) is about 2.2 kohm and 26 fF, or about 22 ps of wire delay. It
+needs no repeater, and none could be placed over the hardened slice. The
+pass-through takes about 21% of the M6 tracks over the slice row.
+
+12.5 Allocate path
+------------------
+
+The allocate path is the critical path of the slice. It runs from the table
+SRAM's clock through the tag compare, hit resolve, way pick and in-flight
+compare to the table's write data, with no SLVT flops and no large complex
+gates. Its budget at SS is worked out below.
+
+===============================================  ==========
+Item                                             Time (ps)
+===============================================  ==========
+Period                                           1,250
+Setup uncertainty, 3%                            -38
+SRAM clock to output, 218 x 1.4                  -305
+SRAM setup, 50 x 1.4                             -70
+Left for logic and wire                          837
+Left after 5% late OCV on logic and wire         797
+===============================================  ==========
+
+The path holds about 15 gate levels (a 29-bit compare, a four-way hit and
+free-way pick, the compare against two updates in flight, and the write-data
+select), so about 50 ps per level including wire is available.
+
+12.6 First dispatch
+-------------------
+
+The first dispatch of an unmatched request on an idle block takes the cycles
+below. Cycle 0 is the ingress handshake (for a write, the later of AW and its
+last W beat).
+
+=====  ====================================================================
+Cycle  Stage
+=====  ====================================================================
+0      Ingress skid register
+1      Hash and arbitration, crossbar register above the slice
+2      Slice input register
+3      Table read
+4      Allocate, table and tracker write, bypass into the dispatch path
+5      Slice dispatch register
+6      Memory-port arbitration register
+7      Memory-port output register, AR or AW valid
+=====  ====================================================================
+
+The memory-port handshake is at the end of cycle 7, 8 cycles after the
+ingress handshake against the bound of 10. The 2 cycles left are kept for
+wire stages. Without the bypass, a tracker read would add one cycle.
+
+12.7 Throughput
+---------------
+
+One 64-byte request per cycle at a 1:1 mix is 0.5 reads and 0.5 writes per
+cycle, and each moves two beats at the memory port. The load on each
+resource at that rate is listed below.
+
+===========================================  ==================  ==========
+Resource                                     Use per cycle       Load
+===========================================  ==================  ==========
+``m_axi_r`` beats                            0.5 x 2             100%
+``m_axi_w`` beats                            0.5 x 2             100%
+``m_axi_ar``, ``m_axi_aw``                   0.5 each            50%
+Lookups per slice (limit 0.5)                0.25                50%
+Table way SRAM, per way                      0.25 x 1.75         44%
+Write-buffer bank, per bank                  0.125 x 2           25%
+===========================================  ==================  ==========
+
+A table way sees per request one lookup read, a quarter of the allocate
+writes and a quarter of the retire read and write, 1.75 accesses in all. A
+write-buffer bank sees one write and one read of its half per write.
+
+The memory port's W and R channels are full, so every link from the write
+buffer to ``m_axi_w`` and from ``m_axi_r`` to the ingress R channels must
+carry one beat per cycle with no bubble when the source changes. Over the
+measuring window of 10,000 cycles the figure is 1000 only if 10,000 line
+transfers complete, so a single lost cycle on either channel gives 999.
+
+The buffers are sized with Little's law. At the bench's memory latency of 20
+cycles a request lives about 30 cycles from ingress to completion, so about
+30 requests are in flight in the block, or about 8 per slice. The sizes
+below cover far longer memory latencies at the full rate.
+
+==============================  ========  ===============  =====================
+Resource                        Size      Rate per cycle   Latency covered
+==============================  ========  ===============  =====================
+Tracker entries per slice       128       0.25             512 cycles (256 at 64)
+Read-return lines per port      64        0.25             256 cycles
+Sequence slots per port         64        0.25             256 cycles
+Write-buffer lines per slice    64        0.125            512 cycles
+==============================  ========  ===============  =====================
+
+12.8 Park queue
+---------------
+
+With about 8 lines live per slice at the target rate, spread over 32 sets of
+four ways, a full set is rare. The park queue of four covers bursts to one
+set without stopping the lookups of other sets, and a full park queue stops
+only the lookups of its slice.
+
+12.9 SRAM derates and hold buffers
+----------------------------------
+
+The SRAM Liberty views are typical only. The kit's own cells are 1.3 to 1.5
+times slower at SS than at TT and about 0.8 times as slow at FF. The SDC
+therefore derates the SRAM arcs by 1.4 late at SS and by 0.8 early at FF,
+more than the 10% that sign-off asks for on typical-only instances. The
+resulting values are listed below.
+
+===========================  ===========  ===========  ===========
+Arc                          TT (ps)      SS (ps)      FF (ps)
+===========================  ===========  ===========  ===========
+Clock to output              218          305          174
+Setup                        50           70           50
+Hold                         50           50           50
+===========================  ===========  ===========  ===========
+
+The 50-ps hold time needs delay on the SRAM inputs at FF. With the 8-ps hold
+uncertainty, data must arrive 58 ps after the SRAM clock. The kit's FF tables
+give a scan flop about 38 to 45 ps of clock to output at light load, and a
+``BUFx2`` about 13 to 19 ps, so an input driven straight from a flop needs
+one or two buffers. A slice has 813 SRAM input pins (4 x 53, 73 and
+2 x 264). The cell and area budgets count one buffer on each, about 800
+buffers or 60 um2. A second buffer on each would add about 800 cells and
+60 um2 per slice. The halos leave room for up to five buffers on each pin.
+
+13 Cell list
+============
+
+The set-up script derives the restricted list from the installed kit, and
+the flow uses it in synthesis, placement, clock tree, repair and ECO. It
+removes the following cells.
+
+* Every SLVT sequential cell (flops, latches and clock gates).
+* Every logic cell of drive 0.33 or weaker (``xp33``, ``xp25``, ``xp2``).
+  The kit's weakest drive is read as its minimum-drive ladder, which
+  includes the few cells below 0.33.
+* Every AND-OR or OR-AND gate with three three-input groups (``AO333``,
+  ``OA333``, ``AOI333``, ``OAI333``).
+
+Clock-tree buffers, inverters and clock gates are RVT or LVT. Nothing is
+added, so the kit's decks apply unchanged. A report script counts, per level,
+the instances off the list (target 0, the clock tree included) and the SLVT
+share.
+
+14 Verification
+===============
+
+14.1 Protocol models
+--------------------
+
+The ordering protocol is a main job of the block, so it is model-checked in
+Murphi before the slice RTL is written. The message model covers requests,
+dispatch, completion, the early response and the barrier, at the smallest
+size at which requests collide (one slice, one set of one way, two lines,
+three tracker entries, a park queue of two, two ports). A message that a
+state does not expect is an error. The pipeline model covers the slice cycle
+by cycle, with the table, the tracker, the park queue, the link updates, both
+table updates in flight, the dispatch bypass and the table clear, and only
+the stalls and bypasses stated here. Both check ownership (one request per
+line at the memory controller), data, order and deadlock. Each model states
+at its head what it leaves out. Their results are planned.
+
+14.2 Testbench
+--------------
+
+A transaction-level reference model in SystemVerilog predicts every port.
+The self-checking top-level testbench is written from the Hawkshead-PoS
+interface by another author than the RTL, and the slices are tested where
+they stand. Its runs are listed in the Hawkshead-PoS design review with the
+findings that they cover. The workload run measures ``requests_per_kcycle``
+as the interface defines it and gives the activity for power. A directed run
+on an idle block measures ``first_dispatch_cycles``.
+
+14.3 Own checks
+---------------
+
+Besides the sign-off command, the project's own scripts cover a scan shift
+simulation through every chain, a four-state simulation in which no control
+output is unknown after each reset, flat timing across the hierarchy, the
+cell-list and SLVT report, and a check of the placed design against the
+floorplan and scan targets. All of them are planned.
