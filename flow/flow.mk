@@ -1,0 +1,94 @@
+# ============================================================================
+# flow.mk : floorplan, placement and abstract of both levels
+# ============================================================================
+
+FLOW_DIR     := $(CURDIR)/flow
+LAYOUT_CORES ?= 4
+LAYOUT_LEVELS = pos_slice hawkshead_pos
+
+# Netlist and functional constraints of each level
+pos_slice_NETLIST     ?= build/pos_slice/synth/pos_slice.v
+pos_slice_SDC         ?= constraints/pos_slice.func.sdc
+hawkshead_pos_NETLIST ?= build/hawkshead_pos/synth/hawkshead_pos.v
+hawkshead_pos_SDC     ?= constraints/hawkshead_pos.func.sdc
+
+# Restricted cell list, no flop that lacks a scan twin, and no delay cell
+# in placement's repairs, where it only slows long wires
+LAYOUT_DONT_USE ?= $(strip $(KIT_DONT_USE)) DFFHQx4* DFFLQx4* HB*
+
+layout_work    = $(CURDIR)/build/$(1)/flow
+layout_results = $(call layout_work,$(1))/results/asap7/$(1)/base
+
+# Stock flow with the level's settings
+layout_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk \
+  WORK_HOME=$(call layout_work,$(1)) \
+  FLOW_DIR=$(FLOW_DIR) \
+  ABSTRACT_DIR=$(CURDIR)/build/$(1)/abstract \
+  SLICE_ABSTRACT_DIR=$(CURDIR)/build/pos_slice/abstract \
+  NUM_CORES=$(LAYOUT_CORES) \
+  SDC_FILE=$(abspath $($(1)_SDC)) \
+  DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
+  OPENROAD_EXE=$(OPENROAD_EXE)
+
+# Run one of the flow's own scripts in the level's environment
+layout_script = $(call layout_make,$(1)) run RUN_SCRIPT=$(2) RUN_LOG_NAME_STEM=$(basename $(notdir $(2)))
+
+# ----------------------------------------------------------------------------
+# Stages of one level
+# ----------------------------------------------------------------------------
+
+define layout_level
+
+$(call layout_results,$(1))/1_synth.odb: $($(1)_NETLIST) $($(1)_SDC)
+	mkdir -p $(call layout_results,$(1))
+	cp $($(1)_NETLIST) $(call layout_results,$(1))/1_2_yosys.v
+	cp $($(1)_SDC) $(call layout_results,$(1))/1_2_yosys.sdc
+	$(call layout_make,$(1)) do-1_synth
+
+$(call layout_results,$(1))/2_floorplan.odb: $(call layout_results,$(1))/1_synth.odb \
+    $(addprefix $(FLOW_DIR)/$(1)/,config.mk outline.tcl macros.tcl pdn.tcl) \
+    $(wildcard $(FLOW_DIR)/$(1)/pass_through.tcl) \
+    $(addprefix $(FLOW_DIR)/scripts/,scan_cells.tcl scan_swap.tcl macro_helpers.tcl taps.tcl routing_layers.tcl)
+	$(call layout_make,$(1)) do-floorplan
+
+$(call layout_results,$(1))/3_place.odb: $(call layout_results,$(1))/2_floorplan.odb \
+    $(FLOW_DIR)/$(1)/pins.tcl $(addprefix $(FLOW_DIR)/scripts/,scan_stitch.tcl repair_placed.tcl write_placed.tcl)
+	$(call layout_make,$(1)) do-place
+	$(call layout_script,$(1),$(FLOW_DIR)/scripts/report_placed.tcl)
+	QT_QPA_PLATFORM=offscreen $(call layout_make,$(1)) OPENROAD_EXE=$(shell command -v openroad) \
+	  run RUN_SCRIPT=$(FLOW_DIR)/scripts/layout_image.tcl RUN_LOG_NAME_STEM=layout_image
+
+# Each corner's view comes from a session with that corner alone, and from
+# constraints without set_driving_cell, whose cell delay the timing model
+# would add to every arc.
+build/$(1)/abstract/$(1).lef: $(call layout_results,$(1))/3_place.odb $($(1)_SDC)
+	mkdir -p build/$(1)/abstract
+	grep -v set_driving_cell $($(1)_SDC) > build/$(1)/abstract/$(1).abstract.sdc
+	$$(foreach corner,slow typical fast,SIGNOFF_ROLE=$$(corner) \
+	  $(call layout_script,$(1),$(FLOW_DIR)/scripts/abstract.tcl) ABSTRACT_CORNER=$$(corner) &&) true
+
+.PHONY: floorplan-$(1) place-$(1) abstract-$(1) report-$(1) check-$(1)
+floorplan-$(1): $(call layout_results,$(1))/2_floorplan.odb
+place-$(1): $(call layout_results,$(1))/3_place.odb
+abstract-$(1): build/$(1)/abstract/$(1).lef
+
+report-$(1):
+	$(call layout_script,$(1),$(FLOW_DIR)/scripts/report_placed.tcl)
+
+check-$(1): $(call layout_results,$(1))/3_place.odb
+	$(call layout_script,$(1),$(CURDIR)/scripts/check_placed.tcl)
+	$(call layout_script,$(1),$(CURDIR)/scripts/check_floorplan.tcl)
+
+endef
+
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_level,$(level))))
+
+floorplan: $(foreach level,$(LAYOUT_LEVELS),floorplan-$(level))
+place: $(foreach level,$(LAYOUT_LEVELS),place-$(level))
+abstract: $(foreach level,$(LAYOUT_LEVELS),abstract-$(level))
+
+.PHONY: floorplan place abstract
+
+# The top places the slice from its abstract.
+$(call layout_results,hawkshead_pos)/1_synth.odb: build/pos_slice/abstract/pos_slice.lef

@@ -1,0 +1,52 @@
+# ============================================================================
+# pdn.tcl : top power grid, rails to the M8 and M9 mesh
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Supply nets
+# ----------------------------------------------------------------------------
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Core grid
+# ----------------------------------------------------------------------------
+
+# Rails and M5 straps as in the slice, then the mesh on M8 and M9. M6 and
+# M7 carry only the via stacks, so they stay free for the buses.
+define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width $::env(STRAP_WIDTH) -spacing $::env(STRAP_SPACING) \
+  -pitch $::env(STRAP_PITCH) -offset $::env(STRAP_OFFSET)
+add_pdn_stripe -grid core -layer M8 -width $::env(MESH_WIDTH) -spacing $::env(MESH_SPACING) \
+  -pitch $::env(MESH_PITCH) -offset $::env(MESH_OFFSET)
+add_pdn_stripe -grid core -layer M9 -width $::env(MESH_WIDTH) -spacing $::env(MESH_SPACING) \
+  -pitch $::env(MESH_PITCH) -offset $::env(MESH_OFFSET)
+
+# Cut pitches keep the V6 and V8 arrays at the kit's spacing, which the
+# generator's default arrays break.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ----------------------------------------------------------------------------
+# Slices
+# ----------------------------------------------------------------------------
+
+# The mesh drops through via stacks onto each slice's M5 straps.
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells {pos_slice} -halo {0 0 0 0}
+add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch 0.078
+
+# ----------------------------------------------------------------------------
+# Read-return SRAMs
+# ----------------------------------------------------------------------------
+
+# The core M5 straps cross the SRAMs' M4 supply bars.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram.*} -halo {0 0 0 0}
+add_pdn_connect -grid sram -layers {M4 M5}

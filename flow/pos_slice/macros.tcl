@@ -1,0 +1,79 @@
+# ============================================================================
+# macros.tcl : slice SRAM placement from the data flow
+# ============================================================================
+
+source $::env(FLOW_DIR)/scripts/macro_helpers.tcl
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set core_lx [expr {[$core xMin] / double($dbu)}]
+set core_ly [expr {[$core yMin] / double($dbu)}]
+set core_ux [expr {[$core xMax] / double($dbu)}]
+set core_uy [expr {[$core yMax] / double($dbu)}]
+set core_w  [expr {$core_ux - $core_lx}]
+set mid_y   [expr {($core_ly + $core_uy) / 2.0}]
+
+# ----------------------------------------------------------------------------
+# Macros by master
+# ----------------------------------------------------------------------------
+
+set tables  {}
+set tracker {}
+set banks   {}
+foreach inst [$block getInsts] {
+  switch -glob [[$inst getMaster] getName] {
+    fakeram_32x46   { lappend tables  $inst }
+    fakeram7_128x64 { lappend tracker $inst }
+    fakeram7_64x256 { lappend banks   $inst }
+  }
+}
+set tables [lsort -command by_name $tables]
+set banks  [lsort -command by_name $banks]
+if { [llength $tables] != 4 || [llength $tracker] != 1 || [llength $banks] != 2 } {
+  utl::error FLW 901 "Slice macros: expected 4 table, 1 tracker and 2 buffer SRAMs,\
+    found [llength $tables], [llength $tracker] and [llength $banks]"
+}
+
+proc put_macro { inst x y orient } {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+  $inst setPlacementStatus FIRM
+  set depth [add_sram_pin_keepout $inst]
+  puts [format "Macro %-40s %-16s at %8.3f %8.3f %-4s keep-out %.2f um" [$inst getName] \
+    [[$inst getMaster] getName] $x $y $orient $depth]
+}
+
+# ----------------------------------------------------------------------------
+# Write-buffer banks
+# ----------------------------------------------------------------------------
+
+# Stacked on the east edge about mid height, R0, so that the pins on the
+# left edge face the logic. Bank 0 below bank 1.
+set bank_w [width_of  [lindex $banks 0]]
+set bank_h [height_of [lindex $banks 0]]
+put_macro [lindex $banks 0] [expr {$core_ux - $bank_w}] [expr {$mid_y - $bank_h}] R0
+put_macro [lindex $banks 1] [expr {$core_ux - $bank_w}] $mid_y R0
+
+# ----------------------------------------------------------------------------
+# Tracker
+# ----------------------------------------------------------------------------
+
+# West edge at mid height, mirrored so that its pins face east.
+set tracker_h [height_of $tracker]
+put_macro $tracker $core_lx [expr {$mid_y - $tracker_h / 2.0}] MY
+
+# ----------------------------------------------------------------------------
+# Match table
+# ----------------------------------------------------------------------------
+
+# Two back-to-back pairs under the north edge, at a third and two thirds of
+# the width. Each pair shows its pins outward, so no row piece is left
+# between two macros.
+set table_w [width_of  [lindex $tables 0]]
+set table_h [height_of [lindex $tables 0]]
+set table_y [expr {$core_uy - $::env(TABLE_EDGE_GAP) - $table_h}]
+foreach pair {0 1} {
+  set centre [expr {$core_lx + ($pair + 1) * $core_w / 3.0}]
+  put_macro [lindex $tables [expr {2 * $pair}]]     [expr {$centre - $table_w}] $table_y R0
+  put_macro [lindex $tables [expr {2 * $pair + 1}]] $centre $table_y MY
+}
