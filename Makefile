@@ -1,0 +1,249 @@
+# ============================================================================
+# Makefile : build, check and sign-off targets of both levels
+# ============================================================================
+
+SHELL         := bash
+.SHELLFLAGS   := -eo pipefail -c
+.DEFAULT_GOAL := all
+
+LEVELS := pos_slice hawkshead_pos
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+
+KIT_DIR      ?= $(FLOW_HOME)/platforms/asap7
+KIT_LIB_DIR  := $(KIT_DIR)/lib/NLDM
+KIT_TECH_LEF := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef
+KIT_FILES     = $(sort $(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_*_SS_*.lib*) \
+                       $(wildcard $(KIT_DIR)/lef/asap7sc7p5t_28_*.lef) \
+                       $(wildcard $(KIT_DIR)/gds/asap7sc7p5t_28_*.gds))
+
+# Thresholds for synthesis; SLVT logic is held to its share by the report.
+SYNTH_VTS ?= LVT RVT SLVT
+
+vt_tag       = $(patsubst %VT,%,$(1))
+vt_libraries = $(foreach vt,$(1), \
+  $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+vt_lefs      = $(foreach vt,$(1),$(KIT_DIR)/lef/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
+sram_libs    = $(foreach cell,$(1),$(KIT_LIB_DIR)/$(cell).lib)
+sram_lefs    = $(foreach cell,$(1),$(KIT_DIR)/lef/$(cell).lef)
+
+# The restricted list, for every step that picks cells
+KIT_DONT_USE    = $(file < build/kit/dont_use.txt)
+KIT_CLOCK_CELLS = $(file < build/kit/clock_cells.txt)
+
+# ----------------------------------------------------------------------------
+# Levels
+# ----------------------------------------------------------------------------
+
+design_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+
+pos_slice_RTL           := $(call design_files,pos_slice)
+pos_slice_SRAMS         := fakeram_32x46 fakeram7_128x64 fakeram7_64x256
+pos_slice_BOXES         :=
+pos_slice_VIEWS         :=
+pos_slice_ABSTRACTS     :=
+pos_slice_CLOCKS        := core_clk
+pos_slice_RESETS        := core_rst_n
+
+# The top keeps the slice as a black box, timed by the slice's slow view once
+# the layout has written it.
+hawkshead_pos_RTL       := $(call design_files,hawkshead_pos)
+hawkshead_pos_SRAMS     := fakeram7_64x256
+hawkshead_pos_BOXES     := pos_slice
+hawkshead_pos_VIEWS      = $(wildcard build/pos_slice/abstract/pos_slice_slow.lib)
+hawkshead_pos_ABSTRACTS  = $(wildcard build/pos_slice/abstract/pos_slice.lef)
+hawkshead_pos_CLOCKS    := core_clk lite_clk pt_clk
+hawkshead_pos_RESETS    := core_rst_n lite_rst_n pt_rst_n
+
+level_libs = $(call vt_libraries,$(SYNTH_VTS)) $(call sram_libs,$($(1)_SRAMS)) $($(1)_VIEWS)
+level_lefs = $(call vt_lefs,$(SYNTH_VTS)) $(call sram_lefs,$($(1)_SRAMS)) $($(1)_ABSTRACTS)
+
+# Placed layouts, when the flow has made them
+placed_def     = build/$(1)/flow/results/asap7/$(1)/base/3_place.def
+placed_netlist = build/$(1)/flow/results/asap7/$(1)/base/3_place.v
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# $(call content_stamp,FILES,WORDS) writes a hash of the files and words into
+# the target, and touches it only when the hash changes, so stages rebuild on
+# content and not on dates.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ printf '%s\n' $(2); sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+FORCE:
+.PHONY: FORCE
+
+# ----------------------------------------------------------------------------
+# Included stages
+# ----------------------------------------------------------------------------
+
+-include tools/tools.mk
+-include tools/sim.mk
+-include tools/pnr.mk
+-include tb/bench.mk
+-include model/model.mk
+-include flow/flow.mk
+
+# ----------------------------------------------------------------------------
+# Cell list
+# ----------------------------------------------------------------------------
+
+build/kit/inputs.sha: FORCE
+	$(call content_stamp,$(KIT_FILES) scripts/cell_list.tcl,$(KIT_DIR))
+
+build/kit/cells.tsv: build/kit/inputs.sha
+	tclsh scripts/cell_list.tcl $(KIT_DIR) build/kit
+	touch $@
+
+kit: build/kit/cells.tsv
+
+# Each bad case must fail, and on the expected count.
+test-cell-report: build/kit/cells.tsv
+	@mkdir -p build/tests
+	tclsh scripts/cell_report.tcl tests/cases/cell_report_clean.v > build/tests/cell_report_clean.txt
+	! tclsh scripts/cell_report.tcl tests/cases/cell_report_off_list.v > build/tests/cell_report_off_list.txt
+	grep -q 'FIGURE cell_report_off_list_off_list 5' build/tests/cell_report_off_list.txt
+	! tclsh scripts/cell_report.tcl tests/cases/cell_report_slvt.v > build/tests/cell_report_slvt.txt
+	grep -q 'FIGURE cell_report_slvt_slvt_pct 37.5' build/tests/cell_report_slvt.txt
+	! tclsh scripts/cell_report.tcl tests/cases/cell_report_clock.def > build/tests/cell_report_clock.txt
+	grep -q 'FIGURE cell_report_clock_off_list 1' build/tests/cell_report_clock.txt
+	@echo "cell report cases: 4 passed, 0 failed"
+
+.PHONY: kit test-cell-report
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+define synth_level
+
+build/$(1)/synth/inputs.sha: FORCE build/kit/cells.tsv
+	$$(call content_stamp,$$($(1)_RTL) $$($(1)_VIEWS) constraints/$(1).func.sdc tools/synth.tcl build/kit/dont_use.txt,\
+	  $$($(1)_BOXES) $$(call level_libs,$(1)) $$(call level_lefs,$(1)) $$(TOOL_VERSIONS))
+
+build/$(1)/synth/$(1).v: build/$(1)/synth/inputs.sha
+	$$(call run_synth,$(1),$$($(1)_RTL),constraints/$(1).func.sdc,$$($(1)_BOXES),\
+	  $$(call level_libs,$(1)),$$(call level_lefs,$(1)))
+
+synth-$(1): build/$(1)/synth/$(1).v
+
+# Cell list and SLVT share, on the placed layout once there is one
+cells-$(1): build/$(1)/synth/$(1).v
+	tclsh scripts/cell_report.tcl -level $(1) -clocks "$$($(1)_CLOCKS)" \
+	  $$(if $$(wildcard $$(call placed_def,$(1))),$$(call placed_def,$(1)),build/$(1)/synth/$(1).v) \
+	  | tee build/$(1)/cells.txt
+
+.PHONY: synth-$(1) cells-$(1)
+
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call synth_level,$(level))))
+
+synth: $(foreach level,$(LEVELS),synth-$(level))
+cells: $(foreach level,$(LEVELS),cells-$(level))
+
+.PHONY: synth cells
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+define equiv_level
+
+build/$(1)/equiv/synth/inputs.sha: FORCE build/$(1)/synth/$(1).v
+	$$(call content_stamp,build/$(1)/synth/$(1).v $$($(1)_RTL) tools/equiv.sh,$$(TOOL_VERSIONS))
+
+build/$(1)/equiv/synth/passed: build/$(1)/equiv/synth/inputs.sha
+	rm -f $$@
+	$$(call run_equiv,$(1),build/$(1)/synth/$(1).v,build/$(1)/synth/stages,build/$(1)/equiv/synth,\
+	  $$($(1)_RTL),$$($(1)_BOXES),$$(call level_libs,$(1)),$$($(1)_CLOCKS),$$($(1)_RESETS))
+	touch $$@
+
+build/$(1)/equiv/placed/inputs.sha: FORCE place-$(1)
+	$$(call content_stamp,$$(call placed_netlist,$(1)) $$($(1)_RTL) tools/equiv.sh,$$(TOOL_VERSIONS))
+
+build/$(1)/equiv/placed/passed: build/$(1)/equiv/placed/inputs.sha
+	rm -f $$@
+	$$(call run_equiv,$(1),$$(call placed_netlist,$(1)),build/$(1)/synth/stages,build/$(1)/equiv/placed,\
+	  $$($(1)_RTL),$$($(1)_BOXES),$$(call level_libs,$(1)),$$($(1)_CLOCKS),$$($(1)_RESETS))
+	touch $$@
+
+equiv-$(1): build/$(1)/equiv/synth/passed
+equiv-placed-$(1): build/$(1)/equiv/placed/passed
+
+.PHONY: equiv-$(1) equiv-placed-$(1)
+
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call equiv_level,$(level))))
+
+equiv: equiv-pos_slice
+equiv-placed: equiv-placed-pos_slice
+
+.PHONY: equiv equiv-placed
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+SIGNOFF       ?= signoff
+SIGNOFF_CORES ?= 4
+
+# Early constraint check on the placed layout, else on the netlist
+define signoff_level
+
+sdc-check-$(1): build/$(1)/synth/$(1).v
+	$$(SIGNOFF) run signoff/$(1).toml -j $$(SIGNOFF_CORES) --out build/signoff/$(1).early \
+	  --early $$(if $$(wildcard $$(call placed_def,$(1))),$$(call placed_def,$(1)),build/$(1)/synth/$(1).v)
+
+signoff-design-$(1):
+	$$(SIGNOFF) run signoff/$(1).toml -j $$(SIGNOFF_CORES) --out build/signoff/$(1).design --only lock,design
+
+signoff-bench-$(1):
+	$$(SIGNOFF) run signoff/$(1).toml -j $$(SIGNOFF_CORES) --out build/signoff/$(1).bench --only lock,design,bench
+
+signoff-$(1):
+	$$(SIGNOFF) run signoff/$(1).toml -j $$(SIGNOFF_CORES) --out build/signoff/$(1)
+
+.PHONY: sdc-check-$(1) signoff-design-$(1) signoff-bench-$(1) signoff-$(1)
+
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call signoff_level,$(level))))
+
+sdc-check:      $(foreach level,$(LEVELS),sdc-check-$(level))
+signoff-design: $(foreach level,$(LEVELS),signoff-design-$(level))
+signoff-bench:  $(foreach level,$(LEVELS),signoff-bench-$(level))
+
+validate:
+	$(SIGNOFF) lock
+	$(foreach level,$(LEVELS),$(SIGNOFF) validate signoff/$(level).toml &&) true
+
+.PHONY: sdc-check signoff-design signoff-bench validate
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# The placed slice is proved against the RTL, and each level's constraints
+# are held to its limits on the placed layout or the netlist.
+ci: validate test-cell-report signoff-bench synth place-pos_slice check-pos_slice \
+    equiv-placed sdc-check
+
+all: kit synth cells
+
+clean:
+	rm -rf $(addprefix build/,kit tests signoff tb model $(LEVELS))
+
+.PHONY: ci all clean
