@@ -179,6 +179,8 @@ module hawkshead_pos
   logic [1:0]          ar_half;
   logic [1:0]          ar_two_beats;
   logic [RR_W-1:0]     ar_tag             [2];
+  logic [1:0]          ar_epoch           [2];
+  logic [1:0]          ar_accept;
   logic [1:0]          aw_valid;
   logic [1:0]          aw_grant;
   logic [SLICE_W-1:0]  aw_slice           [2];
@@ -187,6 +189,10 @@ module hawkshead_pos
   logic [1:0]          aw_two_beats;
   logic [SEQ_W-1:0]    aw_tag             [2];
   logic [1:0]          aw_route           [2];
+  logic [1:0]          aw_epoch           [2];
+  logic [1:0]          aw_accept;
+  logic [1:0]          current_epoch;
+  logic [1:0]          oldest_epoch;
   logic [1:0]          w_valid;
   logic [1:0]          w_grant;
   logic [SLICE_W-1:0]  w_slice            [2];
@@ -229,6 +235,7 @@ module hawkshead_pos
     .port_rst_n         (core_port_rst_n),
     .scan_en            (scan_en),
     .open               (core_open),
+    .epoch              (current_epoch),
     .axi_awid           (s0_axi_awid),
     .axi_awaddr         (s0_axi_awaddr),
     .axi_awlen          (s0_axi_awlen),
@@ -255,6 +262,7 @@ module hawkshead_pos
     .ar_half            (ar_half[0]),
     .ar_two_beats       (ar_two_beats[0]),
     .ar_tag             (ar_tag[0]),
+    .ar_epoch           (ar_epoch[0]),
     .aw_valid           (aw_valid[0]),
     .aw_grant           (aw_grant[0]),
     .aw_slice           (aw_slice[0]),
@@ -263,6 +271,7 @@ module hawkshead_pos
     .aw_two_beats       (aw_two_beats[0]),
     .aw_tag             (aw_tag[0]),
     .aw_route           (aw_route[0]),
+    .aw_epoch           (aw_epoch[0]),
     .w_valid            (w_valid[0]),
     .w_grant            (w_grant[0]),
     .w_slice            (w_slice[0]),
@@ -287,6 +296,8 @@ module hawkshead_pos
     .seq_alloc_error    (seq_alloc_error[0]),
     .drain_done_valid   (drain_done_valid[0]),
     .drain_done_slot    (drain_done_slot[0]),
+    .ar_accept          (ar_accept[0]),
+    .aw_accept          (aw_accept[0]),
     .slverr_event       (slverr_event[0])
   );
 
@@ -343,6 +354,7 @@ module hawkshead_pos
     .port_rst_n         (core_port_rst_n),
     .scan_en            (scan_en),
     .open               (core_open),
+    .epoch              (current_epoch),
     .axi_awid           (s1_axi_awid),
     .axi_awaddr         (s1_axi_awaddr),
     .axi_awlen          (s1_axi_awlen),
@@ -369,6 +381,7 @@ module hawkshead_pos
     .ar_half            (ar_half[1]),
     .ar_two_beats       (ar_two_beats[1]),
     .ar_tag             (ar_tag[1]),
+    .ar_epoch           (ar_epoch[1]),
     .aw_valid           (aw_valid[1]),
     .aw_grant           (aw_grant[1]),
     .aw_slice           (aw_slice[1]),
@@ -377,6 +390,7 @@ module hawkshead_pos
     .aw_two_beats       (aw_two_beats[1]),
     .aw_tag             (aw_tag[1]),
     .aw_route           (aw_route[1]),
+    .aw_epoch           (aw_epoch[1]),
     .w_valid            (w_valid[1]),
     .w_grant            (w_grant[1]),
     .w_slice            (w_slice[1]),
@@ -401,6 +415,8 @@ module hawkshead_pos
     .seq_alloc_error    (seq_alloc_error[1]),
     .drain_done_valid   (drain_done_valid[1]),
     .drain_done_slot    (drain_done_slot[1]),
+    .ar_accept          (ar_accept[1]),
+    .aw_accept          (aw_accept[1]),
     .slverr_event       (slverr_event[1])
   );
 
@@ -462,8 +478,6 @@ module hawkshead_pos
   // Steering crossbar and barrier epoch
   // ==========================================================================
 
-  logic                forward_enable;
-  logic [SLICES-1:0]   forward_event;
   logic [SLICES-1:0]   req_valid;
   logic [SLICES-1:0]   req_ready;
   logic [LINE_W-1:0]   req_line           [SLICES];
@@ -489,7 +503,7 @@ module hawkshead_pos
     .clk            (core_clk),
     .rst_n          (core_rst_sync_n),
     .scan_en        (scan_en),
-    .forward_enable (forward_enable),
+    .oldest_epoch   (oldest_epoch),
     .ar_valid       (ar_valid),
     .ar_grant       (ar_grant),
     .ar_slice       (ar_slice),
@@ -497,6 +511,7 @@ module hawkshead_pos
     .ar_half        (ar_half),
     .ar_two_beats   (ar_two_beats),
     .ar_tag         (ar_tag),
+    .ar_epoch       (ar_epoch),
     .aw_valid       (aw_valid),
     .aw_grant       (aw_grant),
     .aw_slice       (aw_slice),
@@ -505,6 +520,7 @@ module hawkshead_pos
     .aw_two_beats   (aw_two_beats),
     .aw_tag         (aw_tag),
     .aw_route       (aw_route),
+    .aw_epoch       (aw_epoch),
     .w_valid        (w_valid),
     .w_grant        (w_grant),
     .w_slice        (w_slice),
@@ -526,8 +542,7 @@ module hawkshead_pos
     .wdata_port     (wdata_port),
     .wdata_data     (wdata_data),
     .wdata_strb     (wdata_strb),
-    .wdata_last     (wdata_last),
-    .forward_event  (forward_event)
+    .wdata_last     (wdata_last)
   );
 
   barrier_epoch u_barrier (
@@ -535,10 +550,11 @@ module hawkshead_pos
     .rst_n          (core_rst_sync_n),
     .barrier        (barrier),
     .barrier_room   (barrier_room),
-    .forward_event  (forward_event),
+    .accept_event   ({aw_accept[1], ar_accept[1], aw_accept[0], ar_accept[0]}),
     .read_dispatch  (read_dispatch),
     .write_dispatch (write_dispatch),
-    .forward_enable (forward_enable),
+    .current_epoch  (current_epoch),
+    .oldest_epoch   (oldest_epoch),
     .barrier_open   (barrier_open),
     .open_epochs    (open_epochs)
   );

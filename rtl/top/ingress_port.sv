@@ -10,6 +10,7 @@ module ingress_port
   input  logic                  port_rst_n,
   input  logic                  scan_en,
   input  logic                  open,
+  input  logic [1:0]            epoch,
 
   // AXI4 write address
   input  logic [AXI_ID_W-1:0]   axi_awid,
@@ -44,6 +45,7 @@ module ingress_port
   output logic                  ar_half,
   output logic                  ar_two_beats,
   output logic [RR_W-1:0]       ar_tag,
+  output logic [1:0]            ar_epoch,
 
   // writes to the crossbar
   output logic                  aw_valid,
@@ -54,6 +56,7 @@ module ingress_port
   output logic                  aw_two_beats,
   output logic [SEQ_W-1:0]      aw_tag,
   output logic [1:0]            aw_route,
+  output logic [1:0]            aw_epoch,
 
   // write beats to the crossbar
   output logic                  w_valid,
@@ -89,11 +92,15 @@ module ingress_port
   output logic                  drain_done_valid,
   output logic [SEQ_W-1:0]      drain_done_slot,
 
+  // legal handshakes for the epoch counts
+  output logic                  ar_accept,
+  output logic                  aw_accept,
+
   // status
   output logic                  slverr_event
 );
 
-  localparam int AW_W    = AXI_ID_W + LINE_W + 1 + SLICE_W + 1 + 1;
+  localparam int AW_W    = AXI_ID_W + LINE_W + 2 + 1 + SLICE_W + 1 + 1;
   localparam int AR_W    = AW_W + 8;
   localparam int W_W     = DATA_W + STRB_W + 1;
   localparam int ROUTES  = 4;
@@ -162,7 +169,7 @@ module ingress_port
     .scan_en   (scan_en),
     .in_valid  (axi_awvalid && open),
     .in_ready  (aw_in_ready),
-    .in_data   ({axi_awid, aw_in_line, aw_in_legal, aw_in_slice, aw_in_half, aw_in_two_beats}),
+    .in_data   ({axi_awid, aw_in_line, epoch, aw_in_legal, aw_in_slice, aw_in_half, aw_in_two_beats}),
     .out_valid (aw_head_valid),
     .out_ready (aw_pop),
     .out_data  (aw_head)
@@ -186,7 +193,7 @@ module ingress_port
     .scan_en   (scan_en),
     .in_valid  (axi_arvalid && open),
     .in_ready  (ar_in_ready),
-    .in_data   ({axi_arid, ar_in_line, axi_arlen, ar_in_legal, ar_in_slice, ar_in_half, ar_in_two_beats}),
+    .in_data   ({axi_arid, ar_in_line, axi_arlen, epoch, ar_in_legal, ar_in_slice, ar_in_half, ar_in_two_beats}),
     .out_valid (ar_head_valid),
     .out_ready (ar_pop),
     .out_data  (ar_head)
@@ -197,6 +204,10 @@ module ingress_port
   assign axi_wready  = w_in_ready && open && port_rst_n;
   assign axi_arready = ar_in_ready && open && port_rst_n;
 
+  // a request takes the current epoch at its handshake
+  assign aw_accept = axi_awvalid && axi_awready && aw_in_legal;
+  assign ar_accept = axi_arvalid && axi_arready && ar_in_legal;
+
   // ==========================================================================
   // Read requests
   // ==========================================================================
@@ -206,7 +217,7 @@ module ingress_port
   logic                ar_legal;
   logic                ar_error_pop;
 
-  assign {ar_id, ar_line, ar_len, ar_legal, ar_slice, ar_half, ar_two_beats} = ar_head;
+  assign {ar_id, ar_line, ar_len, ar_epoch, ar_legal, ar_slice, ar_half, ar_two_beats} = ar_head;
 
   assign ar_valid     = ar_head_valid && ar_legal && rr_alloc_ready;
   assign ar_tag       = rr_alloc_line;
@@ -228,8 +239,9 @@ module ingress_port
   logic [AXI_ID_W-1:0] aw_id;
   logic                aw_legal;
   logic                aw_error_pop;
+  logic                route_space_q;
 
-  assign {aw_id, aw_line, aw_legal, aw_slice, aw_half, aw_two_beats} = aw_head;
+  assign {aw_id, aw_line, aw_epoch, aw_legal, aw_slice, aw_half, aw_two_beats} = aw_head;
 
   assign aw_valid     = aw_head_valid && aw_legal && seq_alloc_ready && route_space_q;
   assign aw_tag       = seq_alloc_slot;
@@ -256,7 +268,6 @@ module ingress_port
   logic [SEQ_W-1:0]   route_slot_q     [ROUTES];
   logic               route_valid;
   logic [2:0]         route_count_next;
-  logic               route_space_q;
   logic               route_pop;
   logic               head_drain;
   logic               head_forward;

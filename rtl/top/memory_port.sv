@@ -82,8 +82,10 @@ module memory_port
   // Arbitration registers, one per slice and channel
   // ==========================================================================
 
-  // A write waiting for the AW channel never holds up a read of the same
-  // slice, because each channel has its own register.
+  // disp_ready is a flop, set while both registers of the slice will be
+  // empty, so no m_axi ready reaches a slice pin. A slice offers at most one
+  // dispatch every second cycle, which this rate matches, but a write held
+  // in its AW register now also holds the slice's next read.
   logic [SLICES-1:0]   ar_slot_valid_q;
   logic [SLICES-1:0]   aw_slot_valid_q;
   logic [LINE_W-1:0]   ar_slot_line_q [SLICES];
@@ -94,6 +96,8 @@ module memory_port
   logic [SLICES-1:0]   aw_slot_free;
   logic [SLICES-1:0]   ar_slot_load;
   logic [SLICES-1:0]   aw_slot_load;
+  logic [SLICES-1:0]   ar_slot_next;
+  logic [SLICES-1:0]   aw_slot_next;
   logic                ar_load;
   logic                aw_load;
   logic [SLICES-1:0]   ar_select;
@@ -101,17 +105,20 @@ module memory_port
 
   assign ar_slot_free = ~ar_slot_valid_q | (ar_load ? ar_select : '0);
   assign aw_slot_free = ~aw_slot_valid_q | (aw_load ? aw_select : '0);
-  assign disp_ready   = (disp_write & aw_slot_free) | (~disp_write & ar_slot_free);
-  assign ar_slot_load = disp_valid & ~disp_write & ar_slot_free;
-  assign aw_slot_load = disp_valid & disp_write & aw_slot_free;
+  assign ar_slot_load = disp_valid & disp_ready & ~disp_write;
+  assign aw_slot_load = disp_valid & disp_ready & disp_write;
+  assign ar_slot_next = ar_slot_load | (ar_slot_valid_q & ~ar_slot_free);
+  assign aw_slot_next = aw_slot_load | (aw_slot_valid_q & ~aw_slot_free);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ar_slot_valid_q <= '0;
       aw_slot_valid_q <= '0;
+      disp_ready      <= '0;
     end else begin
-      ar_slot_valid_q <= ar_slot_load | (ar_slot_valid_q & ~ar_slot_free);
-      aw_slot_valid_q <= aw_slot_load | (aw_slot_valid_q & ~aw_slot_free);
+      ar_slot_valid_q <= ar_slot_next;
+      aw_slot_valid_q <= aw_slot_next;
+      disp_ready      <= ~ar_slot_next & ~aw_slot_next;
     end
   end
 
@@ -277,28 +284,31 @@ module memory_port
   logic [ORDER_W-1:0] order_tail_q;
   logic               order_push;
   logic               order_pop;
-  logic [SLICE_W-1:0] order_slice;
-  logic [SLICES-1:0]  order_select;
+  logic [ORDER_W:0]   order_count_next;
+  logic [ORDER_W:0]   order_left;
+  logic [ORDER_W-1:0] order_head_next;
+  logic [SLICE_W-1:0] order_slice_next;
+  logic [SLICES-1:0]  order_select_next;
+  logic               w_take;
+  logic               w_out_free;
+  logic               w_out_load;
+  logic               w_spare_load;
+  logic               w_spare_next;
   logic               w_valid_q;
-  logic               w_load;
-  logic               w_move;
+  logic               w_spare_valid_q;
+  logic [SLICES-1:0]  w_select_q;
 
   assign order_push = aw_load && (aw_select != '0);
-  assign order_slice = order_q[order_head_q];
 
-  always_comb begin
-    order_select = '0;
-    if (order_count_q != '0) begin
-      order_select[order_slice] = 1'b1;
-    end
-  end
-
-  assign w_load       = !w_valid_q || m_axi_wready;
-  assign mwdata_ready = w_load ? order_select : '0;
-  assign w_move       = w_load && ((order_select & mwdata_valid) != '0);
-  assign order_pop    = w_move && ((order_select & mwdata_last) != '0);
+  // beats are taken only from the slice at the head of the AW order
+  assign w_take    = (mwdata_valid & mwdata_ready) != '0;
+  assign order_pop = w_take && ((mwdata_ready & mwdata_last) != '0);
 
   // slice order of the AW channel
+  assign order_count_next = order_count_q + (ORDER_W+1)'(order_push) - (ORDER_W+1)'(order_pop);
+  assign order_left       = order_count_q - (ORDER_W+1)'(order_pop);
+  assign order_head_next  = order_head_q + ORDER_W'(order_pop);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       order_head_q  <= '0;
@@ -308,10 +318,8 @@ module memory_port
       if (order_push) begin
         order_tail_q <= order_tail_q + 1'b1;
       end
-      if (order_pop) begin
-        order_head_q <= order_head_q + 1'b1;
-      end
-      order_count_q <= order_count_q + (ORDER_W+1)'(order_push) - (ORDER_W+1)'(order_pop);
+      order_head_q  <= order_head_next;
+      order_count_q <= order_count_next;
     end
   end
 
@@ -323,32 +331,95 @@ module memory_port
     end
   end
 
-  // W output register
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      w_valid_q <= 1'b0;
-    end else if (w_load) begin
-      w_valid_q <= w_move;
+  // a write pushed into an empty order is the next head at once
+  always_comb begin
+    order_slice_next = order_q[order_head_next];
+    for (int s = 0; s < SLICES; s++) begin
+      if ((order_left == '0) && aw_select[s]) begin
+        order_slice_next = SLICE_W'(s);
+      end
     end
   end
 
-  logic w_clk;
+  // W output register and its skid register
+  assign w_out_free   = !w_valid_q || m_axi_wready;
+  assign w_out_load   = w_out_free && (w_spare_valid_q || w_take);
+  assign w_spare_load = w_take && !w_out_free;
+  assign w_spare_next = w_spare_load || (w_spare_valid_q && !w_out_free);
+
+  // mwdata_ready is a flop, set for the head slice while the skid is empty.
+  // A copy of it selects the beat, so the control path does not carry the
+  // load of the wide data select.
+  always_comb begin
+    order_select_next = '0;
+    if ((order_count_next != '0) && !w_spare_next) begin
+      order_select_next[order_slice_next] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      w_valid_q       <= 1'b0;
+      w_spare_valid_q <= 1'b0;
+      mwdata_ready    <= '0;
+      w_select_q      <= '0;
+    end else begin
+      if (w_out_free) begin
+        w_valid_q <= w_spare_valid_q || w_take;
+      end
+      w_spare_valid_q <= w_spare_next;
+      mwdata_ready    <= order_select_next;
+      w_select_q      <= order_select_next;
+    end
+  end
+
+  logic [DATA_W-1:0] w_in_data;
+  logic [STRB_W-1:0] w_in_strb;
+  logic              w_in_last;
+  logic [DATA_W-1:0] w_spare_data_q;
+  logic [STRB_W-1:0] w_spare_strb_q;
+  logic              w_spare_last_q;
+  logic              w_clk;
+  logic              w_spare_clk;
+
+  // beat of the head slice
+  always_comb begin
+    w_in_data = '0;
+    w_in_strb = '0;
+    w_in_last = 1'b0;
+    for (int s = 0; s < SLICES; s++) begin
+      if (w_select_q[s]) begin
+        w_in_data = mwdata_data[s];
+        w_in_strb = mwdata_strb[s];
+        w_in_last = mwdata_last[s];
+      end
+    end
+  end
 
   clock_gate u_w_gate (
     .clk         (clk),
-    .enable      (w_move),
+    .enable      (w_out_load),
     .test_enable (scan_en),
     .gated_clk   (w_clk)
   );
 
+  clock_gate u_w_spare_gate (
+    .clk         (clk),
+    .enable      (w_spare_load),
+    .test_enable (scan_en),
+    .gated_clk   (w_spare_clk)
+  );
+
   always_ff @(posedge w_clk) begin
-    for (int s = 0; s < SLICES; s++) begin
-      if (order_select[s]) begin
-        m_axi_wdata <= mwdata_data[s];
-        m_axi_wstrb <= mwdata_strb[s];
-        m_axi_wlast <= mwdata_last[s];
-      end
-    end
+    m_axi_wdata <= w_spare_valid_q ? w_spare_data_q : w_in_data;
+    m_axi_wstrb <= w_spare_valid_q ? w_spare_strb_q : w_in_strb;
+    m_axi_wlast <= w_spare_valid_q ? w_spare_last_q : w_in_last;
+  end
+
+  always_ff @(posedge w_spare_clk) begin
+    w_spare_data_q <= w_in_data;
+    w_spare_strb_q <= w_in_strb;
+    w_spare_last_q <= w_in_last;
   end
 
   assign m_axi_wvalid = w_valid_q && port_rst_n;

@@ -199,6 +199,7 @@ module read_return_buffer
   logic [1:0]        issue_resp;
   logic              pending_valid_q;
   logic              pending_bank_q;
+  logic              pending_error_q;
   logic [INFO_W-1:0] pending_info_q;
   logic              spare_valid_q;
   logic              pending_move;
@@ -283,8 +284,9 @@ module read_return_buffer
 
   always_ff @(posedge clk) begin
     if (issue) begin
-      pending_bank_q <= issue_bank;
-      pending_info_q <= {line_id_q[head_q], issue_resp, issue_last};
+      pending_bank_q  <= issue_bank;
+      pending_error_q <= head_error_q;
+      pending_info_q  <= {line_id_q[head_q], issue_resp, issue_last};
     end
   end
 
@@ -314,6 +316,7 @@ module read_return_buffer
   // Spare and R output registers
   // ==========================================================================
 
+  logic [DATA_W-1:0] pending_data;
   logic [BEAT_W-1:0] pending_beat;
   logic [BEAT_W-1:0] spare_q;
   logic [BEAT_W-1:0] out_q;
@@ -324,8 +327,9 @@ module read_return_buffer
   logic              out_clk;
   logic              spare_clk;
 
-  // error beats carry whatever the bank holds
-  assign pending_beat = {pending_info_q[INFO_W-1:3], bank_rdata[pending_bank_q], pending_info_q[2:0]};
+  // error beats read no bank and carry zero data
+  assign pending_data = pending_error_q ? '0 : bank_rdata[pending_bank_q];
+  assign pending_beat = {pending_info_q[INFO_W-1:3], pending_data, pending_info_q[2:0]};
 
   assign take         = !out_valid_q || axi_rready;
   assign pending_move = pending_valid_q && (!spare_valid_q || take);

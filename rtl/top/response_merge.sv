@@ -38,6 +38,7 @@ module response_merge
   logic [AXI_ID_W-1:0]  slot_id_q    [SEQ_SLOTS];
   logic                 slot_error_q [SEQ_SLOTS];
   logic [SEQ_SLOTS-1:0] slot_done_q;
+  logic [SEQ_SLOTS-1:0] done_next;
   logic                 send;
   logic                 bvalid_q;
   logic                 head_done_q;
@@ -111,7 +112,6 @@ module response_merge
   // selects. Right after a slot is allocated as the head its fields are one
   // cycle stale, which is safe because its done flag is still clear then.
   logic [SEQ_W-1:0]     following;
-  logic [SEQ_SLOTS-1:0] done_next;
   logic                 alloc_next;
 
   // both candidates are selected ahead of bready, which picks one late

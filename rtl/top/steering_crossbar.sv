@@ -8,7 +8,7 @@ module steering_crossbar
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  scan_en,
-  input  logic                  forward_enable,
+  input  logic [1:0]            oldest_epoch,
 
   // reads from the ingress ports
   input  logic [1:0]            ar_valid,
@@ -18,6 +18,7 @@ module steering_crossbar
   input  logic [1:0]            ar_half,
   input  logic [1:0]            ar_two_beats,
   input  logic [RR_W-1:0]       ar_tag       [2],
+  input  logic [1:0]            ar_epoch     [2],
 
   // writes from the ingress ports
   input  logic [1:0]            aw_valid,
@@ -28,6 +29,7 @@ module steering_crossbar
   input  logic [1:0]            aw_two_beats,
   input  logic [SEQ_W-1:0]      aw_tag       [2],
   input  logic [1:0]            aw_route     [2],
+  input  logic [1:0]            aw_epoch     [2],
 
   // write beats from the ingress ports
   input  logic [1:0]            w_valid,
@@ -57,17 +59,15 @@ module steering_crossbar
   output logic [SLICES-1:0]     wdata_port,
   output logic [DATA_W-1:0]     wdata_data   [SLICES],
   output logic [STRB_W-1:0]     wdata_strb   [SLICES],
-  output logic [SLICES-1:0]     wdata_last,
-
-  // requests loaded this cycle
-  output logic [SLICES-1:0]     forward_event
+  output logic [SLICES-1:0]     wdata_last
 );
 
   // ==========================================================================
   // Request sources
   // ==========================================================================
 
-  // source order: port 0 read, port 0 write, port 1 read, port 1 write
+  // Source order: port 0 read, port 0 write, port 1 read, port 1 write. A
+  // request is held here until its epoch is the oldest one still open.
   localparam int SOURCES = 4;
 
   logic               src_valid     [SOURCES];
@@ -83,7 +83,7 @@ module steering_crossbar
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      src_valid[2*p]       = ar_valid[p] && forward_enable;
+      src_valid[2*p]       = ar_valid[p] && (ar_epoch[p] == oldest_epoch);
       src_slice[2*p]       = ar_slice[p];
       src_line[2*p]        = ar_line[p];
       src_port[2*p]        = p[0];
@@ -92,7 +92,7 @@ module steering_crossbar
       src_two_beats[2*p]   = ar_two_beats[p];
       src_tag[2*p]         = ar_tag[p];
       src_route[2*p]       = 2'd0;
-      src_valid[2*p+1]     = aw_valid[p] && forward_enable;
+      src_valid[2*p+1]     = aw_valid[p] && (aw_epoch[p] == oldest_epoch);
       src_slice[2*p+1]     = aw_slice[p];
       src_line[2*p+1]      = aw_line[p];
       src_port[2*p+1]      = p[0];
@@ -144,8 +144,6 @@ module steering_crossbar
       end
     end
   end
-
-  assign forward_event = taken;
 
   // crossbar register state
   always_ff @(posedge clk) begin
