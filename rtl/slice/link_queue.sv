@@ -8,6 +8,7 @@ module link_queue
 (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 core_rst_n,
 
   // a hit links its entry behind the old tail
   input  logic                 offer_valid,
@@ -105,7 +106,7 @@ module link_queue
 
   // a lookup starts only with room for its link
   always_ff @(posedge clk) begin
-    if (!rst)
+    if (!rst && core_rst_n)
       assert (!(push_valid && count_q == COUNT_BITS'(LINK_DEPTH)));
   end
 

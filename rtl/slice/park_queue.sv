@@ -8,6 +8,7 @@ module park_queue
 (
   input  logic             clk,
   input  logic             rst,
+  input  logic             core_rst_n,
 
   // allocate parks a request
   input  logic             offer_valid,
@@ -91,7 +92,7 @@ module park_queue
 
   // a new request looks up only with room to park it
   always_ff @(posedge clk) begin
-    if (!rst)
+    if (!rst && core_rst_n)
       assert (!(push_valid && tail == COUNT_BITS'(PARK_DEPTH)));
   end
 

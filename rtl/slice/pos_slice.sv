@@ -236,6 +236,7 @@ module pos_slice
   park_queue u_park_queue (
     .clk               (core_clk),
     .rst               (rst),
+    .core_rst_n        (core_rst_n),
     .offer_valid       (alloc_valid),
     .push_valid        (alloc_park),
     .push_request      (alloc_request),
@@ -252,6 +253,7 @@ module pos_slice
   link_queue u_link_queue (
     .clk           (core_clk),
     .rst           (rst),
+    .core_rst_n    (core_rst_n),
     .offer_valid   (alloc_valid),
     .push_valid    (alloc_hit),
     .push_tail     (alloc_old_tail),
@@ -420,6 +422,7 @@ module pos_slice
   response_queue u_response_queue (
     .clk         (core_clk),
     .rst         (rst),
+    .core_rst_n  (core_rst_n),
     .alloc_push  (appended && alloc_request.write && append_data_ok),
     .alloc_port  (alloc_request.port),
     .alloc_seq   (alloc_request.tag),

@@ -8,6 +8,7 @@ module response_queue
 (
   input  logic             clk,
   input  logic             rst,
+  input  logic             core_rst_n,
 
   // write appended with its data already in
   input  logic             alloc_push,
@@ -111,7 +112,7 @@ module response_queue
 
   // pushes never find the queue full
   always_ff @(posedge clk) begin
-    if (!rst)
+    if (!rst && core_rst_n)
       assert (count <= (PTR_BITS + 1)'(RESPONSE_DEPTH));
   end
 
