@@ -2,6 +2,10 @@
 # outline.tcl : top outline from the slice size and the bands
 # ============================================================================
 
+# The floorplan stage repairs setup before any stage that reads the
+# restricted list, so the list is set here first.
+set_dont_use $::env(DONT_USE_CELLS)
+
 set db     [ord::get_db]
 set dbu    [[ord::get_db_block] getDbUnitsPerMicron]
 set slice  [$db findMaster pos_slice]

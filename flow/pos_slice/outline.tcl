@@ -2,6 +2,10 @@
 # outline.tcl : slice outline from the netlist area
 # ============================================================================
 
+# The floorplan stage repairs setup before any stage that reads the
+# restricted list, so the list is set here first.
+set_dont_use $::env(DONT_USE_CELLS)
+
 source $::env(FLOW_DIR)/scripts/scan_cells.tcl
 
 set db    [ord::get_db]
