@@ -1,0 +1,7 @@
+// ============================================================================
+// request_fifo.svh : queue of requests to one line from one port
+// ============================================================================
+
+class request_fifo;
+  pos_request items [$];
+endclass
