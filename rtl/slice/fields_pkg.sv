@@ -14,7 +14,7 @@ package fields_pkg;
   localparam int LINK_DEPTH     = 4;
   localparam int WAIT_DEPTH     = 4;
   localparam int RESPONSE_DEPTH = 8;
-  localparam int ORDER_DEPTH    = 8;
+  localparam int ORDER_DEPTH    = 32;   // dispatched writes waiting for the W channel
 
   // match table word, one per way and set
   typedef struct packed {

@@ -75,8 +75,11 @@ module memory_port
   output logic                  m_axi_rready
 );
 
-  localparam int ORDER_DEPTH = 8;
-  localparam int ORDER_W     = 3;
+  // The W channel is full at the target rate, so writes queue here for it.
+  // A shallow queue stops AW, and through the slices' arbitration registers
+  // their reads too.
+  localparam int ORDER_DEPTH = 32;
+  localparam int ORDER_W     = 5;
 
   // ==========================================================================
   // Arbitration registers, one per slice and channel
