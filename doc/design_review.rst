@@ -188,9 +188,12 @@ The findings are listed below.
      - Medium
      - The figure counts line transfers completed at the memory port over
        10,000 cycles after a warm-up of 2,000, rounded down, at a memory
-       latency of 20 cycles. The run fails if occupancy grows by more
-       than 64.
-     - ``+test=workload``.
+       latency of 20 cycles, with the first 64 requests offered back to
+       back. The run fails if occupancy grows by more than 16. With this
+       definition the first RTL read 987 to 999, because a full W order
+       queue of 8 at the memory port held back the slices' reads; the
+       order queues were deepened to 32.
+     - ``+test=workload`` (1000 on seeds 1 to 6, occupancy flat).
    * - DR-17
      - A request accepted before a barrier waits in its ingress register
        because its slice is full. If the epoch were taken at the crossbar

@@ -664,7 +664,8 @@ Item                           Value
 =============================  ================================================
 Offered load                   One request per cycle over both ports, reads and
                                writes alternating on each port, two-beat bursts
-                               to uniformly random lines
+                               to uniformly random lines, with the first 64
+                               requests offered back to back
 Memory controller              Ready always high, R beats (two, back to back)
                                and B 20 cycles after the request
 Warm-up                        2,000 ``core_clk`` cycles
@@ -673,8 +674,13 @@ Figure                         ``requests_per_kcycle``, line transfers per
                                1,000 cycles over the window, rounded down
 Goal                           At least 1000
 Occupancy                      Requests accepted and not yet completed at the
-                               memory port grow by at most 64 over the window
+                               memory port grow by at most 16 over the window
 =============================  ================================================
+
+The memory port's W and R channels are exactly full at this load, so a cycle
+lost there is never made up. The 64 requests offered at the start fill the
+block's queues to their working depth, and the window then measures the rate
+that the block sustains with that backlog.
 
 The first dispatch of a request to a line that no other request holds, on an
 idle block, is bounded as follows. It is counted from the ingress handshake

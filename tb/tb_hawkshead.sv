@@ -669,8 +669,13 @@ module tb_hawkshead;
   string test_name;
   int    seed;
 
-  // one 64-byte request per cycle, alternating ports, reads and writes
-  // alternating on each port
+  // One 64-byte request per cycle, alternating ports, reads and writes
+  // alternating on each port. The memory port's W and R channels are exactly
+  // full at this load, so a lost cycle is never made up: the first 64
+  // requests are offered back to back to fill the block's queues first.
+  localparam int HEAD_START       = 64;
+  localparam int OCCUPANCY_GROWTH = 16;
+
   task automatic run_workload();
     longint unsigned start;
     longint unsigned base_lines;
@@ -683,7 +688,7 @@ module tb_hawkshead;
     longint unsigned base_ar;
     longint unsigned base_aw;
     int              requests;
-    requests = 12400;
+    requests = 12400 + HEAD_START;
     start    = cycle + 8;
     for (int index = 0; index < requests; index++) begin
       pos_request req;
@@ -695,7 +700,7 @@ module tb_hawkshead;
         req = make_write(port, line_addr(random_line()));
       else
         req = make_read(port, line_addr(random_line()));
-      req.not_before = start + longint'(index);
+      req.not_before = start + longint'(index < HEAD_START ? 0 : index - HEAD_START);
       send(req);
     end
     wait (cycle >= start + 2000);
@@ -715,7 +720,7 @@ module tb_hawkshead;
     $display("workload: memory port R busy %0d, W busy %0d cycles, %0d AR and %0d AW",
              u_memory.r_busy - base_r, u_memory.w_busy - base_w,
              u_memory.ar_count - base_ar, u_memory.aw_count - base_aw);
-    if (end_inside > base_inside + 64)
+    if (end_inside > base_inside + OCCUPANCY_GROWTH)
       model.fail($sformatf("requests inside the block grew from %0d to %0d over the window",
                            base_inside, end_inside));
     wait_idle();
