@@ -552,6 +552,12 @@ bytes). At 54%, 8,391 um2 needs a core of about 15,500 um2. An outline of
 84 x 166 um would give only 7,530 um2 at 54%, which leaves about 0.09 um2
 per other cell against the 0.125 um2 assumed.
 
+The layout sets the outline again from the synthesized netlist, by script.
+The first synthesis gave the slice 4,438 um2 of standard cells (flops counted
+at the area of their scan twins), 3,746 um2 of macros and 114 um2 of taps,
+which at 54% and a height of twice the width gives a core of 87.7 x 175.0 um.
+The figures of each run are in the run records (runs/).
+
 12.2 Die and bands
 ------------------
 
@@ -768,7 +774,32 @@ by cycle, with the table, the tracker, the park queue, the link updates, both
 table updates in flight, the dispatch bypass and the table clear, and only
 the stalls and bypasses stated here. Both check ownership (one request per
 line at the memory controller), data, order and deadlock. Each model states
-at its head what it leaves out. Their results are planned.
+at its head what it leaves out.
+
+Both models pass (``make model``, about three minutes on four threads). The
+message model explores 8.9 million states, the pipeline model 2.1 million
+at one set of two ways and 0.19 million at one way with a park queue of two.
+Each check was seen to fail on a deliberately broken rule. The models found
+no fault in the plan, but they fixed the following rules, which the RTL keeps.
+
+* A full park queue stops only new lookups. A parked request woken by a
+  retire still starts its lookup, ahead of the request queue, or the slice
+  deadlocks.
+* A retire that clears a way gives the park queue one wake. The woken
+  request stays at the head of the queue until its allocate succeeds.
+* Every request to a set with parked requests parks behind them, hits
+  included, to keep the order of each line.
+* The allocate takes a retire update in flight as its read data for that
+  way. When the allocate writes that way, the retire update is dropped,
+  since the allocate's word already holds the decrement.
+* The retire reads a way only in a cycle without a lookup read, on a way
+  that neither the allocate nor a retire update writes, and only with no
+  other retire update in flight.
+* The table count decides whether a line has a successor. The successor
+  comes from a queued link update to the retiring entry's row, else from the
+  row itself, and a link write to that row after the retire read it updates
+  the retire's copy.
+* An entry is not reused while a link update to it is queued.
 
 14.2 Testbench
 --------------
@@ -788,4 +819,7 @@ Besides the sign-off command, the project's own scripts cover a scan shift
 simulation through every chain, a four-state simulation in which no control
 output is unknown after each reset, flat timing across the hierarchy, the
 cell-list and SLVT report, and a check of the placed design against the
-floorplan and scan targets. All of them are planned.
+floorplan and scan targets. The cell-list report and the floorplan and
+placement checks run in continuous integration on every change. The scan
+shift simulation, the four-state simulation after each reset and the flat
+timing are planned.
