@@ -40,20 +40,35 @@ layout_script = $(call layout_make,$(1)) run RUN_SCRIPT=$(2) RUN_LOG_NAME_STEM=$
 
 define layout_level
 
-$(call layout_results,$(1))/1_synth.odb: $($(1)_NETLIST) $($(1)_SDC)
+# Stages go by the content of their inputs, through stamps that are written
+# only when that content changes.
+build/$(1)/flow/inputs_synth.sha: FORCE
+	$$(call content_stamp,$($(1)_NETLIST) $($(1)_SDC),$(LAYOUT_DONT_USE))
+
+build/$(1)/flow/inputs_floorplan.sha: FORCE
+	$$(call content_stamp,$(addprefix $(FLOW_DIR)/$(1)/,config.mk outline.tcl macros.tcl pdn.tcl) \
+	  $(wildcard $(FLOW_DIR)/$(1)/pass_through.tcl) \
+	  $(addprefix $(FLOW_DIR)/scripts/,scan_cells.tcl scan_swap.tcl macro_helpers.tcl taps.tcl routing_layers.tcl),)
+
+build/$(1)/flow/inputs_place.sha: FORCE
+	$$(call content_stamp,$(FLOW_DIR)/$(1)/pins.tcl \
+	  $(addprefix $(FLOW_DIR)/scripts/,scan_stitch.tcl repair_placed.tcl write_placed.tcl report_placed.tcl layout_image.tcl),)
+
+build/$(1)/flow/inputs_abstract.sha: FORCE
+	$$(call content_stamp,$($(1)_SDC) $(FLOW_DIR)/scripts/abstract.tcl,)
+
+$(call layout_results,$(1))/1_synth.odb: build/$(1)/flow/inputs_synth.sha
 	mkdir -p $(call layout_results,$(1))
 	cp $($(1)_NETLIST) $(call layout_results,$(1))/1_2_yosys.v
 	cp $($(1)_SDC) $(call layout_results,$(1))/1_2_yosys.sdc
 	$(call layout_make,$(1)) do-1_synth
 
 $(call layout_results,$(1))/2_floorplan.odb: $(call layout_results,$(1))/1_synth.odb \
-    $(addprefix $(FLOW_DIR)/$(1)/,config.mk outline.tcl macros.tcl pdn.tcl) \
-    $(wildcard $(FLOW_DIR)/$(1)/pass_through.tcl) \
-    $(addprefix $(FLOW_DIR)/scripts/,scan_cells.tcl scan_swap.tcl macro_helpers.tcl taps.tcl routing_layers.tcl)
+    build/$(1)/flow/inputs_floorplan.sha
 	$(call layout_make,$(1)) do-floorplan
 
 $(call layout_results,$(1))/3_place.odb: $(call layout_results,$(1))/2_floorplan.odb \
-    $(FLOW_DIR)/$(1)/pins.tcl $(addprefix $(FLOW_DIR)/scripts/,scan_stitch.tcl repair_placed.tcl write_placed.tcl)
+    build/$(1)/flow/inputs_place.sha
 	$(call layout_make,$(1)) do-place
 	$(call layout_script,$(1),$(FLOW_DIR)/scripts/report_placed.tcl)
 	QT_QPA_PLATFORM=offscreen $(call layout_make,$(1)) OPENROAD_EXE=$(shell command -v openroad) \
@@ -62,7 +77,7 @@ $(call layout_results,$(1))/3_place.odb: $(call layout_results,$(1))/2_floorplan
 # Each corner's view comes from a session with that corner alone, and from
 # constraints without set_driving_cell, whose cell delay the timing model
 # would add to every arc.
-build/$(1)/abstract/$(1).lef: $(call layout_results,$(1))/3_place.odb $($(1)_SDC)
+build/$(1)/abstract/$(1).lef: $(call layout_results,$(1))/3_place.odb build/$(1)/flow/inputs_abstract.sha
 	mkdir -p build/$(1)/abstract
 	grep -v set_driving_cell $($(1)_SDC) > build/$(1)/abstract/$(1).abstract.sdc
 	$$(foreach corner,slow typical fast,SIGNOFF_ROLE=$$(corner) \
