@@ -203,3 +203,68 @@ The findings are listed below.
      - A request takes its epoch at its ingress handshake.
      - ``+test=barrier`` with a request held at its ingress port by a full
        slice when the barrier is written (planned).
+
+2 Model counterexamples
+=======================
+
+The Murphi models found no fault in the plan. Each check was shown to fail on
+a deliberately broken rule, and each such counterexample is a sequence of port
+events that the testbench must also cover. They are listed below with the
+rule that they guard. A case marked planned is not yet a directed bench case,
+although random runs may reach it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 50 22 20
+
+   * - Case
+     - Port events
+     - Rule
+     - Covered by
+   * - MC-1
+     - Read B to line Y is at the memory controller. Its last R beat arrives
+       in the cycle in which read C to Y is offered, and read D to Y follows
+       two cycles later. C and then D must dispatch after B.
+     - Link write updates the retire's copy of the row
+     - ``+test=ordering`` sweeps the old tail's completion from eight cycles
+       before the follower is sent to ten cycles after it is accepted; the
+       second follower D is planned.
+   * - MC-2
+     - The last request of line Y completes, and a new request to Y allocates
+       while Y's clear is in flight. Another request to Y follows two cycles
+       later and must wait behind it.
+     - Retire update dropped when the allocate writes the way
+     - Planned.
+   * - MC-3
+     - All ways of one set are held, four misses or hits to that set park,
+       and the request holding one way completes. The oldest parked request
+       must dispatch.
+     - A woken lookup goes ahead of a full park queue
+     - ``+test=ordering`` (six requests to one set) parks two; a full park
+       queue is planned.
+   * - MC-4
+     - The set is full and a miss to Y parks. The way's line retires, and a
+       second request to Y arrives meanwhile. The parked request goes first.
+     - Park behind, hits included
+     - Planned.
+   * - MC-5
+     - A one-beat write W to line X, then a read from the other port to X
+       accepted while W is at the memory controller. The read returns W's
+       data.
+     - Same-line order
+     - ``+test=ordering``.
+   * - MC-6
+     - Three or more reads to one line from both ports, with completions as
+       early as possible. Each is dispatched in order.
+     - No reuse of an entry with a queued link
+     - ``+test=ordering``.
+   * - MC-7
+     - A one-beat write. Its B is sent, and both beats appear on ``m_axi_w``
+       with the strobes of the unwritten half at zero.
+     - Half-present marking
+     - ``+test=ordering`` (one-beat writes to each half).
+   * - MC-8
+     - A barrier while an older write lacks its data. No younger AR or AW
+       reaches ``m_axi`` until that write has dispatched.
+     - Epoch hold at the crossbar
+     - ``+test=barrier``.
