@@ -42,8 +42,8 @@ define layout_level
 
 # Stages go by the content of their inputs, through stamps that are written
 # only when that content changes.
-build/$(1)/flow/inputs_synth.sha: FORCE
-	$$(call content_stamp,$($(1)_NETLIST) $($(1)_SDC),$(LAYOUT_DONT_USE))
+build/$(1)/flow/inputs_synth.sha: FORCE build/kit/cells.tsv
+	$$(call content_stamp,$($(1)_NETLIST) $($(1)_SDC) build/kit/dont_use.txt,$$(LAYOUT_DONT_USE))
 
 build/$(1)/flow/inputs_floorplan.sha: FORCE
 	$$(call content_stamp,$(addprefix $(FLOW_DIR)/$(1)/,config.mk outline.tcl macros.tcl pdn.tcl) \
@@ -61,17 +61,17 @@ $(call layout_results,$(1))/1_synth.odb: build/$(1)/flow/inputs_synth.sha
 	mkdir -p $(call layout_results,$(1))
 	cp $($(1)_NETLIST) $(call layout_results,$(1))/1_2_yosys.v
 	cp $($(1)_SDC) $(call layout_results,$(1))/1_2_yosys.sdc
-	$(call layout_make,$(1)) do-1_synth
+	$$(call layout_make,$(1)) do-1_synth
 
 $(call layout_results,$(1))/2_floorplan.odb: $(call layout_results,$(1))/1_synth.odb \
     build/$(1)/flow/inputs_floorplan.sha
-	$(call layout_make,$(1)) do-floorplan
+	$$(call layout_make,$(1)) do-floorplan
 
 $(call layout_results,$(1))/3_place.odb: $(call layout_results,$(1))/2_floorplan.odb \
     build/$(1)/flow/inputs_place.sha
-	$(call layout_make,$(1)) do-place
-	$(call layout_script,$(1),$(FLOW_DIR)/scripts/report_placed.tcl)
-	QT_QPA_PLATFORM=offscreen $(call layout_make,$(1)) OPENROAD_EXE=$(shell command -v openroad) \
+	$$(call layout_make,$(1)) do-place
+	$$(call layout_script,$(1),$(FLOW_DIR)/scripts/report_placed.tcl)
+	QT_QPA_PLATFORM=offscreen $$(call layout_make,$(1)) OPENROAD_EXE=$(shell command -v openroad) \
 	  run RUN_SCRIPT=$(FLOW_DIR)/scripts/layout_image.tcl RUN_LOG_NAME_STEM=layout_image
 
 # Each corner's view comes from a session with that corner alone, and from
@@ -81,7 +81,7 @@ build/$(1)/abstract/$(1).lef: $(call layout_results,$(1))/3_place.odb build/$(1)
 	mkdir -p build/$(1)/abstract
 	grep -v set_driving_cell $($(1)_SDC) > build/$(1)/abstract/$(1).abstract.sdc
 	$$(foreach corner,slow typical fast,SIGNOFF_ROLE=$$(corner) \
-	  $(call layout_script,$(1),$(FLOW_DIR)/scripts/abstract.tcl) ABSTRACT_CORNER=$$(corner) &&) true
+	  $$(call layout_script,$(1),$(FLOW_DIR)/scripts/abstract.tcl) ABSTRACT_CORNER=$$(corner) &&) true
 
 .PHONY: floorplan-$(1) place-$(1) abstract-$(1) report-$(1) check-$(1)
 floorplan-$(1): $(call layout_results,$(1))/2_floorplan.odb
@@ -89,11 +89,11 @@ place-$(1): $(call layout_results,$(1))/3_place.odb
 abstract-$(1): build/$(1)/abstract/$(1).lef
 
 report-$(1):
-	$(call layout_script,$(1),$(FLOW_DIR)/scripts/report_placed.tcl)
+	$$(call layout_script,$(1),$(FLOW_DIR)/scripts/report_placed.tcl)
 
 check-$(1): $(call layout_results,$(1))/3_place.odb
-	$(call layout_script,$(1),$(CURDIR)/scripts/check_placed.tcl)
-	$(call layout_script,$(1),$(CURDIR)/scripts/check_floorplan.tcl)
+	$$(call layout_script,$(1),$(CURDIR)/scripts/check_placed.tcl)
+	$$(call layout_script,$(1),$(CURDIR)/scripts/check_floorplan.tcl)
 
 endef
 
