@@ -12,6 +12,8 @@ LEVELS := pos_slice hawkshead_pos
 # Kit
 # ----------------------------------------------------------------------------
 
+FLOW_HOME    ?= /opt/orfs/flow
+export FLOW_HOME
 KIT_DIR      ?= $(FLOW_HOME)/platforms/asap7
 KIT_LIB_DIR  := $(KIT_DIR)/lib/NLDM
 KIT_TECH_LEF := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef
