@@ -48,7 +48,7 @@ build/$(1)/flow/inputs_synth.sha: FORCE build/kit/cells.tsv
 build/$(1)/flow/inputs_floorplan.sha: FORCE
 	$$(call content_stamp,$(addprefix $(FLOW_DIR)/$(1)/,config.mk outline.tcl macros.tcl pdn.tcl) \
 	  $(wildcard $(FLOW_DIR)/$(1)/pass_through.tcl) \
-	  $(addprefix $(FLOW_DIR)/scripts/,scan_cells.tcl scan_swap.tcl macro_helpers.tcl taps.tcl routing_layers.tcl),)
+	  $(addprefix $(FLOW_DIR)/scripts/,scan_cells.tcl scan_swap.tcl macro_sizes.tcl taps.tcl routing_layers.tcl),)
 
 build/$(1)/flow/inputs_place.sha: FORCE
 	$$(call content_stamp,$(FLOW_DIR)/$(1)/pins.tcl \

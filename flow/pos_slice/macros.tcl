@@ -2,7 +2,7 @@
 # macros.tcl : slice SRAM placement from the data flow
 # ============================================================================
 
-source $::env(FLOW_DIR)/scripts/macro_helpers.tcl
+source $::env(FLOW_DIR)/scripts/macro_sizes.tcl
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]

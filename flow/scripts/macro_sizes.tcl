@@ -1,5 +1,5 @@
 # ============================================================================
-# macro_helpers.tcl : macro sizes and SRAM pin keep-outs
+# macro_sizes.tcl : macro sizes and SRAM pin keep-outs
 # ============================================================================
 
 proc by_name { a b } {
