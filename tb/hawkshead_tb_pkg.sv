@@ -48,6 +48,10 @@ package hawkshead_tb_pkg;
   localparam int TABLE_CLEAR    = 32;
   localparam int TRACKER_FILL   = 128;
 
+  // resources per port and per slice
+  localparam int SEQUENCE_SLOTS = 64;
+  localparam int BUFFER_LINES   = 64;
+
   // ==========================================================================
   // Address functions
   // ==========================================================================

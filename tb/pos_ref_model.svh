@@ -473,6 +473,7 @@ class pos_ref_model;
       return;
     end
     req = at_memory[id];
+    req.memory_returned = 1'b1;
     release_line(req.line);
     at_memory.delete(id);
     if (resp != RESP_OKAY) begin

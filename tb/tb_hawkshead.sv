@@ -440,6 +440,22 @@ module tb_hawkshead;
       model.fail($sformatf("never dispatched: %s", req.describe()));
   endtask
 
+  task automatic wait_until_accepted(pos_request req, int limit = 3000);
+    for (int waited = 0; waited < limit && !req.accepted; waited++)
+      @(posedge core_clk);
+    if (!req.accepted)
+      model.fail($sformatf("never accepted: %s", req.describe()));
+  endtask
+
+  // the memory has answered the request, so its tracker entry is free soon after
+  task automatic wait_until_retired(pos_request req, int limit = 3000);
+    for (int waited = 0; waited < limit && !req.memory_returned; waited++)
+      @(posedge core_clk);
+    if (!req.memory_returned)
+      model.fail($sformatf("memory never answered: %s", req.describe()));
+    wait_cycles(4);
+  endtask
+
   task automatic wait_idle(int limit = 20000);
     int quiet;
     quiet = 0;
@@ -662,6 +678,42 @@ module tb_hawkshead;
     end
   endtask
 
+  // Writes to four lines held behind reads fill the write buffer of each
+  // slice from empty, in bursts of twelve back to back from both ports, so
+  // that buffer lines are picked in consecutive cycles. The first burst holds
+  // the given number of writes, which moves the burst boundaries.
+  task automatic fill_write_buffers(int first_burst);
+    for (int slice = 0; slice < 4; slice++) begin
+      logic [LINE_W-1:0] lines [4];
+      pos_request        heads [4];
+      pos_request        last;
+      longint unsigned   start;
+      int                first_set;
+      wait_idle();
+      hold_r    = 1'b1;
+      first_set = $urandom_range(31);
+      foreach (lines[index]) begin
+        lines[index] = line_in(slice, (first_set + 8 * index) % 32);
+        heads[index] = make_read(index % 2, line_addr(lines[index]));
+        send(heads[index]);
+      end
+      foreach (heads[index])
+        wait_until_dispatched(heads[index]);
+      start = cycle + 4;
+      for (int index = 0; index < BUFFER_LINES - 4; index++) begin
+        int burst;
+        burst = (index < first_burst) ? 0 : 1 + (index - first_burst) / 12;
+        last = make_write(index % 2, line_addr(lines[index % 4]));
+        last.not_before = start + longint'(40 * burst);
+        send(last);
+      end
+      wait_until_accepted(last);
+      wait_cycles(10);
+      hold_r = 1'b0;
+      wait_idle();
+    end
+  endtask
+
   // ==========================================================================
   // Runs
   // ==========================================================================
@@ -764,6 +816,12 @@ module tb_hawkshead;
   task automatic run_ordering();
     logic [31:0] parks_before;
     logic [31:0] parks_after;
+
+    // write buffers filled from empty, again after a core reset with the bursts moved
+    fill_write_buffers(12);
+    core_reset_pulse(CORE_RESET_MIN, 0.3 * period_ns);
+    wait_cycles(TABLE_CLEAR + 16);
+    fill_write_buffers(6);
 
     // same line from both ports, and reads after acknowledged writes
     for (int round = 0; round < 6; round++) begin
@@ -994,6 +1052,107 @@ module tb_hawkshead;
         hold_r = 1'b0;
         wait_idle();
       end
+    end
+
+    // A write that hits waits for its data after the request ahead of it
+    // completes. Each round holds four writes at the memory, then adds four
+    // reads to chains behind held reads, then four writes without data that
+    // hit the held writes. The chains keep their entries, so the writes
+    // without data move up the tracker round by round. These writes fail at
+    // the memory, and the reads that later take their entries must not count
+    // as failed writes.
+    for (int slice = 0; slice < 4; slice++) begin
+      logic [LINE_W-1:0]     chains [4];
+      bit [TRACKER_FILL-1:0] reached;
+      int                    first_set;
+      wait_idle();
+      reached   = '0;
+      hold_r    = 1'b1;
+      first_set = $urandom_range(31);
+      foreach (chains[index])
+        chains[index] = line_in(slice, (first_set + 8 * index) % 32);
+      for (int round = 0; round <= 28; round++) begin
+        pos_request spacers [$];
+        pos_request anchors [$];
+        pos_request fillers [$];
+        pos_request late [$];
+
+        // two spacers take the entries on offer and free them again
+        for (int index = 0; index < 2 && round < 28; index++) begin
+          logic [LINE_W-1:0] line;
+          line = line_in(slice, (first_set + 2 + index) % 32);
+          spacers.push_back(make_write(index, line_addr(line)));
+          send(spacers[index]);
+        end
+        foreach (spacers[index])
+          wait_until_retired(spacers[index]);
+
+        hold_b = 1'b1;
+        for (int index = 0; index < 4; index++) begin
+          logic [LINE_W-1:0] line;
+          line = line_in(slice, (first_set + 4 + round + 8 * index) % 32);
+          anchors.push_back(make_write(index % 2, line_addr(line)));
+          send(anchors[index]);
+        end
+        foreach (anchors[index])
+          wait_until_dispatched(anchors[index]);
+
+        for (int index = 0; index < 4 && round < 28; index++) begin
+          fillers.push_back(make_read(index % 2, line_addr(chains[index])));
+          send(fillers[index]);
+        end
+        foreach (fillers[index])
+          wait_until_accepted(fillers[index]);
+        wait_cycles(6);
+
+        foreach (anchors[index]) begin
+          late.push_back(make_write(index % 2, line_addr(anchors[index].line), 1, 5, BURST_INCR,
+                                    round % 3 == 0));
+          late[index].w_hold = 1'b1;
+          send(late[index]);
+        end
+        foreach (late[index])
+          wait_until_accepted(late[index]);
+        wait_cycles(10);
+
+        hold_b = 1'b0;
+        foreach (anchors[index])
+          wait_until_retired(anchors[index]);
+        wait_cycles(12);
+        foreach (late[index])
+          if (late[index].dispatched)
+            model.fail($sformatf("%s reached memory before its data",
+                                 late[index].describe()));
+        foreach (late[index]) begin
+          next_bresp.push_back(RESP_SLVERR);
+          late[index].w_hold = 1'b0;
+        end
+        foreach (late[index]) begin
+          wait_until_retired(late[index]);
+          reached[late[index].memory_id[13:7]] = 1'b1;
+        end
+      end
+      hold_r = 1'b0;
+      wait_idle();
+      wait_cycles(10);
+      check_status_registers();
+      expect_write_ok(REG_ERROR, 32'h1, "ERROR");
+      model.clear_errors(1'b1, 1'b0);
+      $display("late writes behind a hit reached %0d of %0d tracker entries of slice %0d",
+               $countones(reached), TRACKER_FILL, slice);
+    end
+
+    // Each sequence slot of both ports in turn holds a write whose data comes
+    // late while every older write of its port has been answered.
+    for (int slot = 0; slot < SEQUENCE_SLOTS; slot++) begin
+      pos_request late [2];
+      foreach (late[port]) begin
+        late[port] = make_write(port, line_addr(random_line()));
+        late[port].w_delay = 8;
+        send(late[port]);
+      end
+      foreach (late[port])
+        wait_until_done(late[port]);
     end
 
     // collisions in a few sets, with random bursts and stalls
@@ -1416,7 +1575,7 @@ module tb_hawkshead;
     if (!$value$plusargs("bresp_error_pct=%d", bresp_error_pct))
       bresp_error_pct = 0;
     if (!$value$plusargs("watchdog_cycles=%d", watchdog_cycles))
-      watchdog_cycles = 60000;
+      watchdog_cycles = (test_name == "ordering") ? 120000 : 60000;
     void'($urandom(seed));
     hold_r = 1'b0;
     hold_b = 1'b0;
