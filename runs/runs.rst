@@ -24,6 +24,7 @@ r02    first placement             placement    +94 / +24   0        --    61 / 
 r03    top cell list at placement  placement    +110        0        --    --        --    108,843
 r04    workload throughput         RTL bench    --          --       --    --        --    --
 r05    placement after fixes       placement    +92 / +128  0        --    --        --    15,609 / 110,200
+r06    mutant check                RTL bench    --          --       --    --        --    --
 =====  ==========================  ===========  ==========  =======  ====  ========  ====  ===============
 
 Where two figures stand in one cell, the first is ``pos_slice`` and the
@@ -41,3 +42,4 @@ clock tree or routing yet.
 * r03: off-list cells at the placed top (r03_top_cell_list.rst)
 * r04: workload throughput (r04_workload_throughput.rst)
 * r05: placement after the RTL and flow fixes (r05_placement_after_fixes.rst)
+* r06: mutant check and the directed cases it asked for (r06_mutants.rst)
