@@ -213,7 +213,7 @@ signoff-design-$(1):
 	$$(SIGNOFF) run signoff/$(1).toml -j $$(SIGNOFF_CORES) --out build/signoff/$(1).design --only lock,design
 
 signoff-bench-$(1):
-	$$(SIGNOFF) run signoff/$(1).toml -j $$(SIGNOFF_CORES) --out build/signoff/$(1).bench --only lock,design,bench,mutants
+	$$(SIGNOFF) run signoff/$(1).toml -j $$(SIGNOFF_CORES) --out build/signoff/$(1).bench --only lock,design,bench,coverage,mutants
 
 signoff-$(1):
 	$$(SIGNOFF) run signoff/$(1).toml -j $$(SIGNOFF_CORES) --out build/signoff/$(1)

@@ -25,6 +25,7 @@ r03    top cell list at placement  placement    +110        0        --    --   
 r04    workload throughput         RTL bench    --          --       --    --        --    --
 r05    placement after fixes       placement    +92 / +128  0        --    --        --    15,609 / 110,200
 r06    mutant check                RTL bench    --          --       --    --        --    --
+r07    bench coverage              RTL bench    --          --       --    --        --    --
 =====  ==========================  ===========  ==========  =======  ====  ========  ====  ===============
 
 Where two figures stand in one cell, the first is ``pos_slice`` and the
@@ -43,3 +44,4 @@ clock tree or routing yet.
 * r04: workload throughput (r04_workload_throughput.rst)
 * r05: placement after the RTL and flow fixes (r05_placement_after_fixes.rst)
 * r06: mutant check and the directed cases it asked for (r06_mutants.rst)
+* r07: line and branch coverage of the bench (r07_coverage.rst)
