@@ -441,6 +441,11 @@ south band             412 x 22          Memory port, completion routing
 west and east strips   12 x 176          Pass-through stages 1 and 2
 =====================  ================  ==========================================
 
+The layout derives the slice outline from its netlist and the die from the
+slice, the bands and the strips. The first placement gave a slice of
+89.9 x 177.1 um and a die of 420.3 x 262.4 um (ratio 1.60) with channels of
+11.66 um (run record r02).
+
 The read-return banks are turned so that their pin edge faces their port's
 logic. The pin plan by edge is given in the Hawkshead-PoS integration notes,
 section 2.
