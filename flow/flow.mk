@@ -1,5 +1,5 @@
 # ============================================================================
-# flow.mk : floorplan, placement and abstract of both levels
+# flow.mk : layout stages of both levels
 # ============================================================================
 
 FLOW_DIR     := $(CURDIR)/flow
@@ -107,3 +107,62 @@ abstract: $(foreach level,$(LAYOUT_LEVELS),abstract-$(level))
 
 # The top places the slice from its abstract.
 $(call layout_results,hawkshead_pos)/1_synth.odb: build/pos_slice/abstract/pos_slice.lef
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing and finish
+# ----------------------------------------------------------------------------
+
+# Levels that go on past placement
+ROUTED_LEVELS = pos_slice
+
+# Tree cells: the restricted list's RVT and LVT buffers and inverters
+LAYOUT_CLOCK_BUFFERS = $(filter BUF% INV% CKINV%,$(KIT_CLOCK_CELLS))
+
+define layout_finish
+
+build/$(1)/flow/inputs_cts.sha: FORCE
+	$$(call content_stamp,$(FLOW_DIR)/$(1)/cts.mk $($(1)_SDC) build/kit/clock_cells.txt \
+	  $(addprefix $(FLOW_DIR)/scripts/,cts_prepare.tcl cts_repair.tcl report_stage.tcl),)
+
+build/$(1)/flow/inputs_route.sha: FORCE
+	$$(call content_stamp,$(FLOW_DIR)/$(1)/route.mk $(FLOW_DIR)/scripts/report_stage.tcl,)
+
+build/$(1)/flow/inputs_final.sha: FORCE
+	$$(call content_stamp,$(FLOW_DIR)/$(1)/route.mk $(FLOW_DIR)/scripts/routed_image.tcl,)
+
+# The hook reads the constraints again once the tree is built, and the flow
+# has dropped SDC_FILE by then, so the path goes under a name of its own.
+$(call layout_results,$(1))/4_cts.odb: $(call layout_results,$(1))/3_place.odb \
+    build/$(1)/flow/inputs_cts.sha
+	$$(call layout_make,$(1)) LEVEL_SDC=$(abspath $($(1)_SDC)) \
+	  CTS_BUF_LIST="$$(LAYOUT_CLOCK_BUFFERS)" do-cts
+	$$(call layout_script,$(1),$(FLOW_DIR)/scripts/report_stage.tcl) \
+	  REPORT_STAGE=4_cts RUN_LOG_NAME_STEM=4_cts_report
+
+$(call layout_results,$(1))/5_1_grt.odb: $(call layout_results,$(1))/4_cts.odb \
+    build/$(1)/flow/inputs_route.sha
+	$$(call layout_make,$(1)) do-5_1_grt
+	$$(call layout_script,$(1),$(FLOW_DIR)/scripts/report_stage.tcl) \
+	  REPORT_STAGE=5_1_grt RUN_LOG_NAME_STEM=5_1_grt_report
+
+$(call layout_results,$(1))/5_route.odb: $(call layout_results,$(1))/5_1_grt.odb
+	$$(call layout_make,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(call layout_results,$(1))/6_final.gds: $(call layout_results,$(1))/5_route.odb \
+    build/$(1)/flow/inputs_final.sha
+	$$(call layout_make,$(1)) do-finish
+	$$(call layout_make,$(1)) do-gds
+
+$(call layout_work,$(1))/reports/asap7/$(1)/base/$(1)_routed.png: $(call layout_results,$(1))/6_final.gds
+	QT_QPA_PLATFORM=offscreen $$(call layout_make,$(1)) OPENROAD_EXE=$(shell command -v openroad) \
+	  run RUN_SCRIPT=$(FLOW_DIR)/scripts/routed_image.tcl RUN_LOG_NAME_STEM=routed_image
+
+.PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1)
+cts-$(1): $(call layout_results,$(1))/4_cts.odb
+grt-$(1): $(call layout_results,$(1))/5_1_grt.odb
+route-$(1): $(call layout_results,$(1))/5_route.odb
+final-$(1): $(call layout_work,$(1))/reports/asap7/$(1)/base/$(1)_routed.png
+
+endef
+
+$(foreach level,$(ROUTED_LEVELS),$(eval $(call layout_finish,$(level))))

@@ -43,6 +43,10 @@ export MACRO_ROWS_HALO_Y   = 0.54
 export MACRO_PLACE_HALO    = 1.0 1.0
 export TABLE_EDGE_GAP      = 5.4
 
+# The lowest pin of the upper bank sits 48 nm above its edge. Abutted, its
+# M4 access wire broke spacing to the lower bank's obstruction.
+export BANK_GAP            = 0.54
+
 # Keep-out on each SRAM pin edge for the hold buffers
 export HOLD_BUFFER_CELL     = BUFx2_ASAP7_75t_R
 export HOLD_BUFFERS_PER_PIN = 5
@@ -85,3 +89,10 @@ export MAX_ROUTING_LAYER     = M5
 export ROUTING_ADJUSTMENT    = 0.25
 export IO_PLACER_H           = M4
 export IO_PLACER_V           = M5
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing and finish
+# ----------------------------------------------------------------------------
+
+include $(LEVEL_DIR)/cts.mk
+include $(LEVEL_DIR)/route.mk

@@ -51,8 +51,9 @@ proc put_macro { inst x y orient } {
 # left edge face the logic. Bank 0 below bank 1.
 set bank_w [width_of  [lindex $banks 0]]
 set bank_h [height_of [lindex $banks 0]]
-put_macro [lindex $banks 0] [expr {$core_ux - $bank_w}] [expr {$mid_y - $bank_h}] R0
-put_macro [lindex $banks 1] [expr {$core_ux - $bank_w}] $mid_y R0
+set bank_gap $::env(BANK_GAP)
+put_macro [lindex $banks 0] [expr {$core_ux - $bank_w}] [expr {$mid_y - $bank_gap / 2.0 - $bank_h}] R0
+put_macro [lindex $banks 1] [expr {$core_ux - $bank_w}] [expr {$mid_y + $bank_gap / 2.0}] R0
 
 # ----------------------------------------------------------------------------
 # Tracker

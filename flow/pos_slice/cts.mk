@@ -1,0 +1,23 @@
+# ============================================================================
+# cts.mk : clock tree settings of the pos_slice partition
+# ============================================================================
+
+export PRE_CTS_TCL      = $(FLOW_DIR)/scripts/cts_prepare.tcl
+export POST_CTS_TCL     = $(FLOW_DIR)/scripts/cts_repair.tcl
+export CLOCK_WIRE_LAYER = M5
+
+# The port budgets follow the tree, so timing is repaired in the hook once
+# the constraints are read again.
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# ----------------------------------------------------------------------------
+# Hold repair
+# ----------------------------------------------------------------------------
+
+# Margin in ps over both corners. The floorplan stage repairs setup alone,
+# so the margin leaves it as it was.
+export HOLD_SLACK_MARGIN = 15
+
+# Delay cells, barred elsewhere, are freed for hold repair alone. The SRAM
+# inputs need about 50 ps of hold at every corner.
+export HOLD_DELAY_CELLS = HB*_ASAP7_75t_R HB*_ASAP7_75t_L
