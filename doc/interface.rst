@@ -716,7 +716,6 @@ req_line               in   34     Line address
 req_port               in   1      Ingress port
 req_write              in   1      1 for a write
 req_half               in   1      Half of the first beat (address bit 5)
-req_two_beats          in   1      1 for a two-beat burst
 req_tag                in   6      Sequence slot or read-return line
 wdata_valid            in   1      Write beat valid
 wdata_ready            out  1      Write beat ready

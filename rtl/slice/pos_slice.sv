@@ -25,7 +25,6 @@ module pos_slice
   input  logic                 req_port,
   input  logic                 req_write,
   input  logic                 req_half,
-  input  logic                 req_two_beats,
   input  logic [SEQ_W-1:0]     req_tag,
 
   // write data from the crossbar

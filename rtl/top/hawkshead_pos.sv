@@ -177,7 +177,6 @@ module hawkshead_pos
   logic [SLICE_W-1:0]  ar_slice           [2];
   logic [LINE_W-1:0]   ar_line            [2];
   logic [1:0]          ar_half;
-  logic [1:0]          ar_two_beats;
   logic [RR_W-1:0]     ar_tag             [2];
   logic [1:0]          ar_epoch           [2];
   logic [1:0]          ar_accept;
@@ -186,7 +185,6 @@ module hawkshead_pos
   logic [SLICE_W-1:0]  aw_slice           [2];
   logic [LINE_W-1:0]   aw_line            [2];
   logic [1:0]          aw_half;
-  logic [1:0]          aw_two_beats;
   logic [SEQ_W-1:0]    aw_tag             [2];
   logic [1:0]          aw_route           [2];
   logic [1:0]          aw_epoch           [2];
@@ -260,7 +258,6 @@ module hawkshead_pos
     .ar_slice           (ar_slice[0]),
     .ar_line            (ar_line[0]),
     .ar_half            (ar_half[0]),
-    .ar_two_beats       (ar_two_beats[0]),
     .ar_tag             (ar_tag[0]),
     .ar_epoch           (ar_epoch[0]),
     .aw_valid           (aw_valid[0]),
@@ -268,7 +265,6 @@ module hawkshead_pos
     .aw_slice           (aw_slice[0]),
     .aw_line            (aw_line[0]),
     .aw_half            (aw_half[0]),
-    .aw_two_beats       (aw_two_beats[0]),
     .aw_tag             (aw_tag[0]),
     .aw_route           (aw_route[0]),
     .aw_epoch           (aw_epoch[0]),
@@ -379,7 +375,6 @@ module hawkshead_pos
     .ar_slice           (ar_slice[1]),
     .ar_line            (ar_line[1]),
     .ar_half            (ar_half[1]),
-    .ar_two_beats       (ar_two_beats[1]),
     .ar_tag             (ar_tag[1]),
     .ar_epoch           (ar_epoch[1]),
     .aw_valid           (aw_valid[1]),
@@ -387,7 +382,6 @@ module hawkshead_pos
     .aw_slice           (aw_slice[1]),
     .aw_line            (aw_line[1]),
     .aw_half            (aw_half[1]),
-    .aw_two_beats       (aw_two_beats[1]),
     .aw_tag             (aw_tag[1]),
     .aw_route           (aw_route[1]),
     .aw_epoch           (aw_epoch[1]),
@@ -484,7 +478,6 @@ module hawkshead_pos
   logic [SLICES-1:0]   req_port;
   logic [SLICES-1:0]   req_write;
   logic [SLICES-1:0]   req_half;
-  logic [SLICES-1:0]   req_two_beats;
   logic [SEQ_W-1:0]    req_tag            [SLICES];
   logic [SLICES-1:0]   wdata_valid;
   logic [SLICES-1:0]   wdata_ready;
@@ -509,7 +502,6 @@ module hawkshead_pos
     .ar_slice       (ar_slice),
     .ar_line        (ar_line),
     .ar_half        (ar_half),
-    .ar_two_beats   (ar_two_beats),
     .ar_tag         (ar_tag),
     .ar_epoch       (ar_epoch),
     .aw_valid       (aw_valid),
@@ -517,7 +509,6 @@ module hawkshead_pos
     .aw_slice       (aw_slice),
     .aw_line        (aw_line),
     .aw_half        (aw_half),
-    .aw_two_beats   (aw_two_beats),
     .aw_tag         (aw_tag),
     .aw_route       (aw_route),
     .aw_epoch       (aw_epoch),
@@ -535,7 +526,6 @@ module hawkshead_pos
     .req_port       (req_port),
     .req_write      (req_write),
     .req_half       (req_half),
-    .req_two_beats  (req_two_beats),
     .req_tag        (req_tag),
     .wdata_valid    (wdata_valid),
     .wdata_ready    (wdata_ready),
@@ -598,7 +588,6 @@ module hawkshead_pos
     .req_port           (req_port[0]),
     .req_write          (req_write[0]),
     .req_half           (req_half[0]),
-    .req_two_beats      (req_two_beats[0]),
     .req_tag            (req_tag[0]),
     .wdata_valid        (wdata_valid[0]),
     .wdata_ready        (wdata_ready[0]),
@@ -647,7 +636,6 @@ module hawkshead_pos
     .req_port           (req_port[1]),
     .req_write          (req_write[1]),
     .req_half           (req_half[1]),
-    .req_two_beats      (req_two_beats[1]),
     .req_tag            (req_tag[1]),
     .wdata_valid        (wdata_valid[1]),
     .wdata_ready        (wdata_ready[1]),
@@ -696,7 +684,6 @@ module hawkshead_pos
     .req_port           (req_port[2]),
     .req_write          (req_write[2]),
     .req_half           (req_half[2]),
-    .req_two_beats      (req_two_beats[2]),
     .req_tag            (req_tag[2]),
     .wdata_valid        (wdata_valid[2]),
     .wdata_ready        (wdata_ready[2]),
@@ -745,7 +732,6 @@ module hawkshead_pos
     .req_port           (req_port[3]),
     .req_write          (req_write[3]),
     .req_half           (req_half[3]),
-    .req_two_beats      (req_two_beats[3]),
     .req_tag            (req_tag[3]),
     .wdata_valid        (wdata_valid[3]),
     .wdata_ready        (wdata_ready[3]),

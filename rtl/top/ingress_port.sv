@@ -43,7 +43,6 @@ module ingress_port
   output logic [SLICE_W-1:0]    ar_slice,
   output logic [LINE_W-1:0]     ar_line,
   output logic                  ar_half,
-  output logic                  ar_two_beats,
   output logic [RR_W-1:0]       ar_tag,
   output logic [1:0]            ar_epoch,
 
@@ -53,7 +52,6 @@ module ingress_port
   output logic [SLICE_W-1:0]    aw_slice,
   output logic [LINE_W-1:0]     aw_line,
   output logic                  aw_half,
-  output logic                  aw_two_beats,
   output logic [SEQ_W-1:0]      aw_tag,
   output logic [1:0]            aw_route,
   output logic [1:0]            aw_epoch,
@@ -100,8 +98,8 @@ module ingress_port
   output logic                  slverr_event
 );
 
-  localparam int AW_W    = AXI_ID_W + LINE_W + 2 + 1 + SLICE_W + 1 + 1;
-  localparam int AR_W    = AW_W + 8;
+  localparam int AW_W    = AXI_ID_W + LINE_W + 2 + 1 + SLICE_W + 1;
+  localparam int AR_W    = AW_W + 8 + 1;
   localparam int W_W     = DATA_W + STRB_W + 1;
   localparam int ROUTES  = 4;
 
@@ -114,7 +112,6 @@ module ingress_port
   logic               aw_in_legal;
   logic [LINE_W-1:0]  aw_in_line;
   logic               aw_in_half;
-  logic               aw_in_two_beats;
   logic [SLICE_W-1:0] aw_in_slice;
   logic               ar_in_legal;
   logic [LINE_W-1:0]  ar_in_line;
@@ -130,7 +127,7 @@ module ingress_port
     .legal     (aw_in_legal),
     .line      (aw_in_line),
     .half      (aw_in_half),
-    .two_beats (aw_in_two_beats),
+    .two_beats (),
     .slice     (aw_in_slice)
   );
 
@@ -169,7 +166,7 @@ module ingress_port
     .scan_en   (scan_en),
     .in_valid  (axi_awvalid && open),
     .in_ready  (aw_in_ready),
-    .in_data   ({axi_awid, aw_in_line, epoch, aw_in_legal, aw_in_slice, aw_in_half, aw_in_two_beats}),
+    .in_data   ({axi_awid, aw_in_line, epoch, aw_in_legal, aw_in_slice, aw_in_half}),
     .out_valid (aw_head_valid),
     .out_ready (aw_pop),
     .out_data  (aw_head)
@@ -215,6 +212,7 @@ module ingress_port
   logic [AXI_ID_W-1:0] ar_id;
   logic [7:0]          ar_len;
   logic                ar_legal;
+  logic                ar_two_beats;
   logic                ar_error_pop;
 
   assign {ar_id, ar_line, ar_len, ar_epoch, ar_legal, ar_slice, ar_half, ar_two_beats} = ar_head;
@@ -241,7 +239,7 @@ module ingress_port
   logic                aw_error_pop;
   logic                route_space_q;
 
-  assign {aw_id, aw_line, aw_epoch, aw_legal, aw_slice, aw_half, aw_two_beats} = aw_head;
+  assign {aw_id, aw_line, aw_epoch, aw_legal, aw_slice, aw_half} = aw_head;
 
   assign aw_valid     = aw_head_valid && aw_legal && seq_alloc_ready && route_space_q;
   assign aw_tag       = seq_alloc_slot;

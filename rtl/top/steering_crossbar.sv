@@ -16,7 +16,6 @@ module steering_crossbar
   input  logic [SLICE_W-1:0]    ar_slice     [2],
   input  logic [LINE_W-1:0]     ar_line      [2],
   input  logic [1:0]            ar_half,
-  input  logic [1:0]            ar_two_beats,
   input  logic [RR_W-1:0]       ar_tag       [2],
   input  logic [1:0]            ar_epoch     [2],
 
@@ -26,7 +25,6 @@ module steering_crossbar
   input  logic [SLICE_W-1:0]    aw_slice     [2],
   input  logic [LINE_W-1:0]     aw_line      [2],
   input  logic [1:0]            aw_half,
-  input  logic [1:0]            aw_two_beats,
   input  logic [SEQ_W-1:0]      aw_tag       [2],
   input  logic [1:0]            aw_route     [2],
   input  logic [1:0]            aw_epoch     [2],
@@ -50,7 +48,6 @@ module steering_crossbar
   output logic [SLICES-1:0]     req_port,
   output logic [SLICES-1:0]     req_write,
   output logic [SLICES-1:0]     req_half,
-  output logic [SLICES-1:0]     req_two_beats,
   output logic [SEQ_W-1:0]      req_tag      [SLICES],
 
   // write beats to the slices
@@ -76,7 +73,6 @@ module steering_crossbar
   logic               src_port      [SOURCES];
   logic               src_write     [SOURCES];
   logic               src_half      [SOURCES];
-  logic               src_two_beats [SOURCES];
   logic [SEQ_W-1:0]   src_tag       [SOURCES];
   logic [1:0]         src_route     [SOURCES];
   logic [SOURCES-1:0] src_grant;
@@ -89,7 +85,6 @@ module steering_crossbar
       src_port[2*p]        = p[0];
       src_write[2*p]       = 1'b0;
       src_half[2*p]        = ar_half[p];
-      src_two_beats[2*p]   = ar_two_beats[p];
       src_tag[2*p]         = ar_tag[p];
       src_route[2*p]       = 2'd0;
       src_valid[2*p+1]     = aw_valid[p] && (aw_epoch[p] == oldest_epoch);
@@ -98,7 +93,6 @@ module steering_crossbar
       src_port[2*p+1]      = p[0];
       src_write[2*p+1]     = 1'b1;
       src_half[2*p+1]      = aw_half[p];
-      src_two_beats[2*p+1] = aw_two_beats[p];
       src_tag[2*p+1]       = aw_tag[p];
       src_route[2*p+1]     = aw_route[p];
     end
@@ -181,7 +175,6 @@ module steering_crossbar
     logic              port_q;
     logic              write_q;
     logic              half_q;
-    logic              two_beats_q;
     logic [SEQ_W-1:0]  tag_q;
     logic [1:0]        route_field_q;
 
@@ -192,7 +185,6 @@ module steering_crossbar
           port_q        <= src_port[i];
           write_q       <= src_write[i];
           half_q        <= src_half[i];
-          two_beats_q   <= src_two_beats[i];
           tag_q         <= src_tag[i];
           route_field_q <= src_route[i];
         end
@@ -203,7 +195,6 @@ module steering_crossbar
     assign req_port[s]      = port_q;
     assign req_write[s]     = write_q;
     assign req_half[s]      = half_q;
-    assign req_two_beats[s] = two_beats_q;
     assign req_tag[s]       = tag_q;
     assign route_q[s]       = route_field_q;
   end
