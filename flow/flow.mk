@@ -42,7 +42,7 @@ define layout_level
 
 # Stages go by the content of their inputs, through stamps that are written
 # only when that content changes.
-build/$(1)/flow/inputs_synth.sha: FORCE build/kit/cells.tsv
+build/$(1)/flow/inputs_synth.sha: FORCE build/kit/cells.tsv $($(1)_NETLIST)
 	$$(call content_stamp,$($(1)_NETLIST) $($(1)_SDC) build/kit/dont_use.txt,$$(LAYOUT_DONT_USE))
 
 build/$(1)/flow/inputs_floorplan.sha: FORCE
