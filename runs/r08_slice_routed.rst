@@ -21,6 +21,13 @@ routed            +74.3 / 0         --            --                     --     
 sign-off checks   +71.4             +12.5         204 to 253 ps at SS    --           --     35,418
 ================  ================  ============  =====================  ===========  =====  ================
 
+.. image:: ../doc/images/pos_slice_routed.png
+   :width: 240
+
+The picture shows the routed slice: table SRAMs at the north edge, the
+tracker at mid height on the west side, the write-buffer banks on the east
+edge, with the wiring of M2 to M5 over the cells.
+
 The first detailed route left one M4 spacing marker that the router could
 not clear. The two write-buffer banks were abutted, and a pin of the upper
 bank sits 48 nm above its edge, next to the lower bank's obstruction. The

@@ -27,6 +27,7 @@ r05  placement after fixes       placement  +92 / +128  0    --         --      
 r06  mutant check                RTL bench  --          --   --         --        --   --
 r07  bench coverage              RTL bench  --          --   --         --        --   --
 r08  slice routed                sign-off   +71.4       0    +12.5      0         0    15,609
+r09  slice whole sign-off        sign-off   +93.5       0    +6.5       0         0    15,609
 ===  ==========================  =========  ==========  ===  =========  ========  ===  ================
 
 Where two figures stand in one cell, the first is ``pos_slice`` and the
@@ -47,3 +48,4 @@ the first to reach routing, at the slice only.
 * r06: mutant check and the directed cases it asked for (r06_mutants.rst)
 * r07: line and branch coverage of the bench (r07_coverage.rst)
 * r08: slice clock tree, routing and GDS (r08_slice_routed.rst)
+* r09: first whole sign-off of the slice, SIGNOFF PASS (r09_slice_signoff.rst)

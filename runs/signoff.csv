@@ -1,0 +1,16 @@
+name,figure,value
+pos_slice,bench_cycles,12599
+pos_slice,bench_first_dispatch_cycles,8
+pos_slice,bench_requests_per_kcycle,1000
+pos_slice,cell_area_um2,5124.72
+pos_slice,core_area_um2,15609.2
+pos_slice,die_area_um2,16186.8
+pos_slice,excepted_endpoints,0
+pos_slice,exceptions,4
+pos_slice,hold_slack_ns,0.006486
+pos_slice,period_ns,1.25
+pos_slice,power_mw,37.8287
+pos_slice,setup_slack_ns,0.093497
+pos_slice,synth_cells,27441
+pos_slice,timed_endpoints,34738
+pos_slice,wire_length_um,277566
