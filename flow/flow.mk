@@ -26,6 +26,8 @@ layout_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   FLOW_DIR=$(FLOW_DIR) \
   ABSTRACT_DIR=$(CURDIR)/build/$(1)/abstract \
   SLICE_ABSTRACT_DIR=$(CURDIR)/build/pos_slice/abstract \
+  SLICE_GDS=$(call layout_results,pos_slice)/6_final.gds \
+  TOOL_TCL=$($(1)_TOOL_TCL) \
   NUM_CORES=$(LAYOUT_CORES) \
   SDC_FILE=$(abspath $($(1)_SDC)) \
   DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
@@ -47,15 +49,12 @@ build/$(1)/flow/inputs_synth.sha: FORCE build/kit/cells.tsv $($(1)_NETLIST)
 
 build/$(1)/flow/inputs_floorplan.sha: FORCE
 	$$(call content_stamp,$(addprefix $(FLOW_DIR)/$(1)/,config.mk outline.tcl macros.tcl pdn.tcl) \
-	  $(wildcard $(FLOW_DIR)/$(1)/pass_through.tcl) \
+	  $(wildcard $(FLOW_DIR)/$(1)/pass_through.tcl) $($(1)_TOOL_TCL) \
 	  $(addprefix $(FLOW_DIR)/scripts/,scan_cells.tcl scan_swap.tcl macro_sizes.tcl taps.tcl routing_layers.tcl),)
 
 build/$(1)/flow/inputs_place.sha: FORCE
 	$$(call content_stamp,$(FLOW_DIR)/$(1)/pins.tcl \
 	  $(addprefix $(FLOW_DIR)/scripts/,scan_stitch.tcl repair_placed.tcl write_placed.tcl report_placed.tcl layout_image.tcl),)
-
-build/$(1)/flow/inputs_abstract.sha: FORCE
-	$$(call content_stamp,$($(1)_SDC) $(FLOW_DIR)/scripts/abstract.tcl,)
 
 $(call layout_results,$(1))/1_synth.odb: build/$(1)/flow/inputs_synth.sha
 	mkdir -p $(call layout_results,$(1))
@@ -74,19 +73,9 @@ $(call layout_results,$(1))/3_place.odb: $(call layout_results,$(1))/2_floorplan
 	QT_QPA_PLATFORM=offscreen $$(call layout_make,$(1)) OPENROAD_EXE=$(shell command -v openroad) \
 	  run RUN_SCRIPT=$(FLOW_DIR)/scripts/layout_image.tcl RUN_LOG_NAME_STEM=layout_image
 
-# Each corner's view comes from a session with that corner alone, and from
-# constraints without set_driving_cell, whose cell delay the timing model
-# would add to every arc.
-build/$(1)/abstract/$(1).lef: $(call layout_results,$(1))/3_place.odb build/$(1)/flow/inputs_abstract.sha
-	mkdir -p build/$(1)/abstract
-	grep -v set_driving_cell $($(1)_SDC) > build/$(1)/abstract/$(1).abstract.sdc
-	$$(foreach corner,slow typical fast,SIGNOFF_ROLE=$$(corner) \
-	  $$(call layout_script,$(1),$(FLOW_DIR)/scripts/abstract.tcl) ABSTRACT_CORNER=$$(corner) &&) true
-
-.PHONY: floorplan-$(1) place-$(1) abstract-$(1) report-$(1) check-$(1)
+.PHONY: floorplan-$(1) place-$(1) report-$(1) check-$(1)
 floorplan-$(1): $(call layout_results,$(1))/2_floorplan.odb
 place-$(1): $(call layout_results,$(1))/3_place.odb
-abstract-$(1): build/$(1)/abstract/$(1).lef
 
 report-$(1):
 	$$(call layout_script,$(1),$(FLOW_DIR)/scripts/report_placed.tcl)
@@ -101,19 +90,16 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_level,$(level))))
 
 floorplan: $(foreach level,$(LAYOUT_LEVELS),floorplan-$(level))
 place: $(foreach level,$(LAYOUT_LEVELS),place-$(level))
-abstract: $(foreach level,$(LAYOUT_LEVELS),abstract-$(level))
 
-.PHONY: floorplan place abstract
+.PHONY: floorplan place
 
-# The top places the slice from its abstract.
-$(call layout_results,hawkshead_pos)/1_synth.odb: build/pos_slice/abstract/pos_slice.lef
 
 # ----------------------------------------------------------------------------
 # Clock tree, routing and finish
 # ----------------------------------------------------------------------------
 
 # Levels that go on past placement
-ROUTED_LEVELS = pos_slice
+ROUTED_LEVELS = pos_slice hawkshead_pos
 
 # Tree cells: the restricted list's RVT and LVT buffers and inverters
 LAYOUT_CLOCK_BUFFERS = $(filter BUF% INV% CKINV%,$(KIT_CLOCK_CELLS))
@@ -125,10 +111,12 @@ build/$(1)/flow/inputs_cts.sha: FORCE
 	  $(addprefix $(FLOW_DIR)/scripts/,cts_prepare.tcl cts_repair.tcl report_stage.tcl),)
 
 build/$(1)/flow/inputs_route.sha: FORCE
-	$$(call content_stamp,$(FLOW_DIR)/$(1)/route.mk $(FLOW_DIR)/scripts/report_stage.tcl,)
+	$$(call content_stamp,$(FLOW_DIR)/$(1)/route.mk $(FLOW_DIR)/scripts/report_stage.tcl \
+	  $(wildcard $(FLOW_DIR)/$(1)/bus_layers.tcl),)
 
 build/$(1)/flow/inputs_final.sha: FORCE
-	$$(call content_stamp,$(FLOW_DIR)/$(1)/route.mk $(FLOW_DIR)/scripts/routed_image.tcl,)
+	$$(call content_stamp,$(FLOW_DIR)/$(1)/route.mk \
+	  $(addprefix $(FLOW_DIR)/scripts/,routed_image.tcl gds_fixed_dates.py),)
 
 # The hook reads the constraints again once the tree is built, and the flow
 # has dropped SDC_FILE by then, so the path goes under a name of its own.
@@ -152,6 +140,7 @@ $(call layout_results,$(1))/6_final.gds: $(call layout_results,$(1))/5_route.odb
     build/$(1)/flow/inputs_final.sha
 	$$(call layout_make,$(1)) do-finish
 	$$(call layout_make,$(1)) do-gds
+	python3 $(FLOW_DIR)/scripts/gds_fixed_dates.py $$@
 
 $(call layout_work,$(1))/reports/asap7/$(1)/base/$(1)_routed.png: $(call layout_results,$(1))/6_final.gds
 	QT_QPA_PLATFORM=offscreen $$(call layout_make,$(1)) OPENROAD_EXE=$(shell command -v openroad) \
@@ -166,3 +155,45 @@ final-$(1): $(call layout_work,$(1))/reports/asap7/$(1)/base/$(1)_routed.png
 endef
 
 $(foreach level,$(ROUTED_LEVELS),$(eval $(call layout_finish,$(level))))
+
+# ----------------------------------------------------------------------------
+# Partition views for the top
+# ----------------------------------------------------------------------------
+
+PARTITION_LEVELS = pos_slice
+
+define partition_views
+
+build/$(1)/flow/inputs_abstract.sha: FORCE
+	$$(call content_stamp,$($(1)_SDC) $(FLOW_DIR)/scripts/abstract.tcl,)
+
+# The views come from the routed partition. Each corner's Liberty is written
+# in a session with that corner alone, since with several loaded every view
+# takes the slow clock-to-output. The constraints lose set_driving_cell,
+# whose cell delay the timing model would add to every arc.
+build/$(1)/abstract/$(1).lef: $(call layout_results,$(1))/6_final.gds build/$(1)/flow/inputs_abstract.sha
+	mkdir -p build/$(1)/abstract
+	grep -v set_driving_cell $($(1)_SDC) > build/$(1)/abstract/$(1).abstract.sdc
+	$$(foreach corner,slow typical fast,SIGNOFF_ROLE=$$(corner) \
+	  $$(call layout_script,$(1),$(FLOW_DIR)/scripts/abstract.tcl) ABSTRACT_CORNER=$$(corner) \
+	  RUN_LOG_NAME_STEM=abstract_$$(corner) &&) true
+
+.PHONY: abstract-$(1)
+abstract-$(1): build/$(1)/abstract/$(1).lef
+
+endef
+
+$(foreach level,$(PARTITION_LEVELS),$(eval $(call partition_views,$(level))))
+abstract: $(foreach level,$(PARTITION_LEVELS),abstract-$(level))
+.PHONY: abstract
+
+# The top places the slices from their views, and goes again only when
+# their content changes.
+build/hawkshead_pos/flow/inputs_slice.sha: FORCE build/pos_slice/abstract/pos_slice.lef
+	$(call content_stamp,$(addprefix build/pos_slice/abstract/,pos_slice.lef \
+	  pos_slice_slow.lib pos_slice_typical.lib pos_slice_fast.lib),)
+
+$(call layout_results,hawkshead_pos)/1_synth.odb: build/hawkshead_pos/flow/inputs_slice.sha
+
+# The slices' layout is merged into the top's GDS.
+$(call layout_results,hawkshead_pos)/6_final.gds: $(call layout_results,pos_slice)/6_final.gds

@@ -11,7 +11,7 @@ LEVEL_DIR              = $(FLOW_DIR)/hawkshead_pos
 # Libraries and corners
 # ----------------------------------------------------------------------------
 
-# The slices come in as the abstract of the placed partition.
+# The slices come in as the views of the routed partition.
 export ASAP7_USE_VT    = RVT LVT SLVT
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(SLICE_ABSTRACT_DIR)/pos_slice.lef
 SRAM_LIBS              = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
@@ -106,3 +106,6 @@ export ROUTING_ADJUSTMENT    = 0.25
 export IO_PLACER_H           = M4 M6
 export IO_PLACER_V           = M5 M7
 export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)/scripts/upper_layer_rc.tcl
+
+include $(LEVEL_DIR)/cts.mk
+include $(LEVEL_DIR)/route.mk

@@ -6,6 +6,11 @@
 # restricted list, so the list is set here first.
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Settings of the router's own, kept with the tool layer
+if { [info exists ::env(TOOL_TCL)] && $::env(TOOL_TCL) ne "" } {
+  source $::env(TOOL_TCL)
+}
+
 set db     [ord::get_db]
 set dbu    [[ord::get_db_block] getDbUnitsPerMicron]
 set slice  [$db findMaster pos_slice]

@@ -39,8 +39,11 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Slices
 # ----------------------------------------------------------------------------
 
-# The mesh drops through via stacks onto each slice's M5 straps.
-define_pdn_grid -name slices -voltage_domains CORE -macro -cells {pos_slice} -halo {0 0 0 0}
+# The mesh drops through via stacks onto each slice's M5 straps. The core
+# straps stop one row halo short of the slices, because some slice pins on
+# M5 lie in the columns of the straps and are reached from that gap.
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells {pos_slice} \
+  -halo [lrepeat 4 $::env(MACRO_ROWS_HALO_Y)]
 add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch 0.078
 
 # ----------------------------------------------------------------------------

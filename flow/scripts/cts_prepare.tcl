@@ -22,9 +22,17 @@ foreach clock [all_clocks] {
   }
 }
 
+# Hardened partitions stay on the tree, which balances them by the
+# insertion delay in their views.
+set sram_masters "fakeram*"
+if { [info exists ::env(CTS_SRAM_MASTERS)] } {
+  set sram_masters $::env(CTS_SRAM_MASTERS)
+}
+
 set ::sram_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if { ![[$inst getMaster] isBlock] } {
+  set master [$inst getMaster]
+  if { ![$master isBlock] || ![string match $sram_masters [$master getName]] } {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -32,7 +40,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     if { $net eq "NULL" || $net ni $clock_nets } {
       continue
     }
-    lappend ::sram_clock_pins [list [$inst getName] [[$iterm getMTerm] getName]]
+    lappend ::sram_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [$net getName]]
     $iterm disconnect
   }
 }
