@@ -66,9 +66,13 @@ hawkshead_pos_RESETS    := core_rst_n lite_rst_n pt_rst_n
 level_libs = $(call vt_libraries,$(SYNTH_VTS)) $(call sram_libs,$($(1)_SRAMS)) $($(1)_VIEWS)
 level_lefs = $(call vt_lefs,$(SYNTH_VTS)) $(call sram_lefs,$($(1)_SRAMS)) $($(1)_ABSTRACTS)
 
-# Placed layouts, when the flow has made them
+# Placed and routed layouts, when the flow has made them
 placed_def     = build/$(1)/flow/results/asap7/$(1)/base/3_place.def
 placed_netlist = build/$(1)/flow/results/asap7/$(1)/base/3_place.v
+routed_def     = build/$(1)/flow/results/asap7/$(1)/base/6_final.def
+
+# The latest layout of a level, else its netlist
+latest_layout = $(firstword $(wildcard $(call routed_def,$(1)) $(call placed_def,$(1))) build/$(1)/synth/$(1).v)
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -93,7 +97,11 @@ FORCE:
 -include tools/tools.mk
 -include tools/sim.mk
 -include tools/pnr.mk
+-include tools/netsim.mk
+-include tools/flat_timing.mk
 -include tb/bench.mk
+-include tb/checks.mk
+-include scripts/flat_timing.mk
 -include model/model.mk
 -include flow/flow.mk
 
@@ -140,10 +148,9 @@ build/$(1)/synth/$(1).v: build/$(1)/synth/inputs.sha
 
 synth-$(1): build/$(1)/synth/$(1).v
 
-# Cell list and SLVT share, on the placed layout once there is one
+# Cell list and SLVT share, on the latest layout
 cells-$(1): build/$(1)/synth/$(1).v
-	tclsh scripts/cell_report.tcl -level $(1) -clocks "$$($(1)_CLOCKS)" \
-	  $$(if $$(wildcard $$(call placed_def,$(1))),$$(call placed_def,$(1)),build/$(1)/synth/$(1).v) \
+	tclsh scripts/cell_report.tcl -level $(1) -clocks "$$($(1)_CLOCKS)" $$(call latest_layout,$(1)) \
 	  | tee build/$(1)/cells.txt
 
 .PHONY: synth-$(1) cells-$(1)
@@ -228,11 +235,64 @@ sdc-check:      $(foreach level,$(LEVELS),sdc-check-$(level))
 signoff-design: $(foreach level,$(LEVELS),signoff-design-$(level))
 signoff-bench:  $(foreach level,$(LEVELS),signoff-bench-$(level))
 
+# Supply bumps of the top, the IR check's feed points
+signoff/hawkshead_pos.bumps.toml: $(call layout_results,hawkshead_pos)/6_final.def scripts/bump_plan.py
+	python3 scripts/bump_plan.py $< $@
+
+bumps: signoff/hawkshead_pos.bumps.toml
+signoff-hawkshead_pos: signoff/hawkshead_pos.bumps.toml
+
 validate:
 	$(SIGNOFF) lock
 	$(foreach level,$(LEVELS),$(SIGNOFF) validate signoff/$(level).toml &&) true
 
-.PHONY: sdc-check signoff-design signoff-bench validate
+.PHONY: sdc-check signoff-design signoff-bench validate bumps
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+HANDOFF_DIR = build/handoff
+
+define handoff_level
+handoff-$(1): $(call layout_results,$(1))/6_final.gds build/$(1)/abstract/$(1).lef cells-$(1)
+	rm -rf $(HANDOFF_DIR)/$(1)
+	mkdir -p $(HANDOFF_DIR)/$(1)
+	cp $(call layout_results,$(1))/6_final.gds  $(HANDOFF_DIR)/$(1)/$(1).gds
+	cp $(call layout_results,$(1))/6_final.v    $(HANDOFF_DIR)/$(1)/$(1).v
+	cp $(call layout_results,$(1))/6_final.spef $(HANDOFF_DIR)/$(1)/$(1).spef
+	cp build/$(1)/abstract/$(1).lef $(addprefix build/$(1)/abstract/$(1)_,slow.lib typical.lib fast.lib) \
+	  $(HANDOFF_DIR)/$(1)/
+	cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(HANDOFF_DIR)/$(1)/
+	cp build/$(1)/cells.txt $(HANDOFF_DIR)/$(1)/$(1).cells.txt
+	cd $(HANDOFF_DIR)/$(1) && sha256sum * > SHA256SUMS
+
+.PHONY: handoff-$(1)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))
+handoff: $(foreach level,$(LEVELS),handoff-$(level))
+.PHONY: handoff
+
+# ----------------------------------------------------------------------------
+# Whole sign-off
+# ----------------------------------------------------------------------------
+
+# Every level from its RTL to GDS, the sign-off command on each, then the
+# project's own scripts and the hand-off views. Each level runs in a make
+# of its own, so that the top reads the slice's views as they are then.
+signoff:
+	$(MAKE) final-pos_slice abstract-pos_slice
+	$(MAKE) signoff-pos_slice
+	$(MAKE) final-hawkshead_pos abstract-hawkshead_pos bumps
+	$(MAKE) signoff-hawkshead_pos
+	$(MAKE) handoff
+	$(MAKE) -k signoff-scripts
+
+# The project's own scripts on the final layouts and netlists
+signoff-scripts: scan-shift four-state flat-timing cells check-routed-pos_slice check-routed-hawkshead_pos
+
+.PHONY: signoff signoff-scripts
 
 # ----------------------------------------------------------------------------
 # Continuous integration

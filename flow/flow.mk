@@ -12,6 +12,16 @@ pos_slice_SDC         ?= constraints/pos_slice.func.sdc
 hawkshead_pos_NETLIST ?= build/hawkshead_pos/synth/hawkshead_pos.v
 hawkshead_pos_SDC     ?= constraints/hawkshead_pos.func.sdc
 
+# The layout of the top leaves scan_en and test_mode free, so that repair
+# gives their ten thousand loads a buffer tree. Under case analysis their
+# nets keep every load unbuffered. Sign-off holds them by mode.
+pos_slice_LAYOUT_SDC     ?= $(pos_slice_SDC)
+hawkshead_pos_LAYOUT_SDC ?= build/hawkshead_pos/layout.func.sdc
+
+build/hawkshead_pos/layout.func.sdc: $(hawkshead_pos_SDC)
+	mkdir -p $(@D)
+	grep -v -E 'set_case_analysis .*(scan_en|test_mode)' $< > $@
+
 # Restricted cell list, no flop that lacks a scan twin, and no delay cell
 # in placement's repairs, where it only slows long wires
 LAYOUT_DONT_USE ?= $(strip $(KIT_DONT_USE)) DFFHQx4* DFFLQx4* HB*
@@ -29,7 +39,7 @@ layout_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SLICE_GDS=$(call layout_results,pos_slice)/6_final.gds \
   TOOL_TCL=$($(1)_TOOL_TCL) \
   NUM_CORES=$(LAYOUT_CORES) \
-  SDC_FILE=$(abspath $($(1)_SDC)) \
+  SDC_FILE=$(abspath $($(1)_LAYOUT_SDC)) \
   DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
   OPENROAD_EXE=$(OPENROAD_EXE)
 
@@ -44,8 +54,8 @@ define layout_level
 
 # Stages go by the content of their inputs, through stamps that are written
 # only when that content changes.
-build/$(1)/flow/inputs_synth.sha: FORCE build/kit/cells.tsv $($(1)_NETLIST)
-	$$(call content_stamp,$($(1)_NETLIST) $($(1)_SDC) build/kit/dont_use.txt,$$(LAYOUT_DONT_USE))
+build/$(1)/flow/inputs_synth.sha: FORCE build/kit/cells.tsv $($(1)_NETLIST) $($(1)_LAYOUT_SDC)
+	$$(call content_stamp,$($(1)_NETLIST) $($(1)_LAYOUT_SDC) build/kit/dont_use.txt,$$(LAYOUT_DONT_USE))
 
 build/$(1)/flow/inputs_floorplan.sha: FORCE
 	$$(call content_stamp,$(addprefix $(FLOW_DIR)/$(1)/,config.mk outline.tcl macros.tcl pdn.tcl) \
@@ -59,7 +69,7 @@ build/$(1)/flow/inputs_place.sha: FORCE
 $(call layout_results,$(1))/1_synth.odb: build/$(1)/flow/inputs_synth.sha
 	mkdir -p $(call layout_results,$(1))
 	cp $($(1)_NETLIST) $(call layout_results,$(1))/1_2_yosys.v
-	cp $($(1)_SDC) $(call layout_results,$(1))/1_2_yosys.sdc
+	cp $($(1)_LAYOUT_SDC) $(call layout_results,$(1))/1_2_yosys.sdc
 	$$(call layout_make,$(1)) do-1_synth
 
 $(call layout_results,$(1))/2_floorplan.odb: $(call layout_results,$(1))/1_synth.odb \
@@ -107,7 +117,7 @@ LAYOUT_CLOCK_BUFFERS = $(filter BUF% INV% CKINV%,$(KIT_CLOCK_CELLS))
 define layout_finish
 
 build/$(1)/flow/inputs_cts.sha: FORCE
-	$$(call content_stamp,$(FLOW_DIR)/$(1)/cts.mk $($(1)_SDC) build/kit/clock_cells.txt \
+	$$(call content_stamp,$(FLOW_DIR)/$(1)/cts.mk $($(1)_LAYOUT_SDC) build/kit/clock_cells.txt \
 	  $(addprefix $(FLOW_DIR)/scripts/,cts_prepare.tcl cts_repair.tcl report_stage.tcl),)
 
 build/$(1)/flow/inputs_route.sha: FORCE
@@ -122,7 +132,7 @@ build/$(1)/flow/inputs_final.sha: FORCE
 # has dropped SDC_FILE by then, so the path goes under a name of its own.
 $(call layout_results,$(1))/4_cts.odb: $(call layout_results,$(1))/3_place.odb \
     build/$(1)/flow/inputs_cts.sha
-	$$(call layout_make,$(1)) LEVEL_SDC=$(abspath $($(1)_SDC)) \
+	$$(call layout_make,$(1)) LEVEL_SDC=$(abspath $($(1)_LAYOUT_SDC)) \
 	  CTS_BUF_LIST="$$(LAYOUT_CLOCK_BUFFERS)" do-cts
 	$$(call layout_script,$(1),$(FLOW_DIR)/scripts/report_stage.tcl) \
 	  REPORT_STAGE=4_cts RUN_LOG_NAME_STEM=4_cts_report
@@ -146,7 +156,14 @@ $(call layout_work,$(1))/reports/asap7/$(1)/base/$(1)_routed.png: $(call layout_
 	QT_QPA_PLATFORM=offscreen $$(call layout_make,$(1)) OPENROAD_EXE=$(shell command -v openroad) \
 	  run RUN_SCRIPT=$(FLOW_DIR)/scripts/routed_image.tcl RUN_LOG_NAME_STEM=routed_image
 
-.PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1)
+# Floorplan, scan and placement targets held on the routed layout
+check-routed-$(1): $(call layout_results,$(1))/6_final.gds
+	$$(call layout_script,$(1),$(CURDIR)/scripts/check_placed.tcl) \
+	  CHECK_ODB=$(call layout_results,$(1))/6_final.odb RUN_LOG_NAME_STEM=check_placed_routed
+	$$(call layout_script,$(1),$(CURDIR)/scripts/check_floorplan.tcl) \
+	  CHECK_ODB=$(call layout_results,$(1))/6_final.odb RUN_LOG_NAME_STEM=check_floorplan_routed
+
+.PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1) check-routed-$(1)
 cts-$(1): $(call layout_results,$(1))/4_cts.odb
 grt-$(1): $(call layout_results,$(1))/5_1_grt.odb
 route-$(1): $(call layout_results,$(1))/5_route.odb
@@ -160,7 +177,8 @@ $(foreach level,$(ROUTED_LEVELS),$(eval $(call layout_finish,$(level))))
 # Partition views for the top
 # ----------------------------------------------------------------------------
 
-PARTITION_LEVELS = pos_slice
+# The top's own views serve the chip's integration.
+PARTITION_LEVELS = pos_slice hawkshead_pos
 
 define partition_views
 

@@ -2,7 +2,7 @@
 # hawkshead_pos.toml : sign-off configuration of the top level
 # ============================================================================
 
-include = "signoff/hawkshead_pos.limits.toml"
+include = ["signoff/hawkshead_pos.limits.toml", "signoff/hawkshead_pos.bumps.toml"]
 design  = "designs/hawkshead_pos.json"
 
 # lite_clk is core_clk divided by two, with rising edges aligned at the pins

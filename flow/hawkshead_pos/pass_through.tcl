@@ -140,7 +140,7 @@ dict for {index flop} $first {
 
   # The repeater chain drives the old net, which keeps its loads.
   set net [[$flop findITerm QN] getNet]
-  set segment [odb::dbNet_create $block "pass_repeat_${index}_0"]
+  set segment [odb::dbNet_create $block "pass_hop_${index}_0"]
   [$flop findITerm QN] disconnect
   [$flop findITerm QN] connect $segment
   set channels [lrange $columns 1 end-1]
@@ -151,7 +151,7 @@ dict for {index flop} $first {
     [$repeater findITerm A] connect $segment
     incr channel_index
     if { $channel_index < [llength $channels] } {
-      set segment [odb::dbNet_create $block "pass_repeat_${index}_$channel_index"]
+      set segment [odb::dbNet_create $block "pass_hop_${index}_$channel_index"]
       [$repeater findITerm Y] connect $segment
     } else {
       [$repeater findITerm Y] connect $net
