@@ -201,8 +201,9 @@ The findings are listed below.
        to another slice could be dispatched first.
      - Medium
      - A request takes its epoch at its ingress handshake.
-     - ``+test=barrier`` with a request held at its ingress port by a full
-       slice when the barrier is written (planned).
+     - ``+test=barrier`` with requests held at their ingress ports when the
+       barrier is written, once by a full tracker and once by a full write
+       buffer.
 
 2 Model counterexamples
 =======================
@@ -210,8 +211,7 @@ The findings are listed below.
 The Murphi models found no fault in the plan. Each check was shown to fail on
 a deliberately broken rule, and each such counterexample is a sequence of port
 events that the testbench must also cover. They are listed below with the
-rule that they guard. A case marked planned is not yet a directed bench case,
-although random runs may reach it.
+rule that they guard. Each is a directed case of the bench run named.
 
 .. list-table::
    :header-rows: 1
@@ -226,27 +226,33 @@ although random runs may reach it.
        in the cycle in which read C to Y is offered, and read D to Y follows
        two cycles later. C and then D must dispatch after B.
      - Link write updates the retire's copy of the row
-     - ``+test=ordering`` sweeps the old tail's completion from eight cycles
-       before the follower is sent to ten cycles after it is accepted; the
-       second follower D is planned.
+     - ``+test=ordering`` sweeps the last R beat of B from eight cycles
+       before C is offered to ten cycles after C is accepted, with D offered
+       two cycles after C.
    * - MC-2
      - The last request of line Y completes, and a new request to Y allocates
        while Y's clear is in flight. Another request to Y follows two cycles
        later and must wait behind it.
      - Retire update dropped when the allocate writes the way
-     - Planned.
+     - ``+test=ordering`` sweeps the completion of Y's write, and of Y's
+       read, from eight cycles before the new request is offered to ten
+       cycles after it is accepted, in a set whose other three ways are
+       held.
    * - MC-3
      - All ways of one set are held, four misses or hits to that set park,
        and the request holding one way completes. The oldest parked request
        must dispatch.
      - A woken lookup goes ahead of a full park queue
-     - ``+test=ordering`` (six requests to one set) parks two; a full park
-       queue is planned.
+     - ``+test=ordering`` with four reads parked behind four held ways and a
+       read to another set held while the queue is full. Each parked read
+       must complete before the next one is dispatched.
    * - MC-4
      - The set is full and a miss to Y parks. The way's line retires, and a
        second request to Y arrives meanwhile. The parked request goes first.
      - Park behind, hits included
-     - Planned.
+     - ``+test=ordering`` with the second request offered from four cycles
+       before the way's completion to ten cycles after it, as a read and as
+       a write.
    * - MC-5
      - A one-beat write W to line X, then a read from the other port to X
        accepted while W is at the memory controller. The read returns W's

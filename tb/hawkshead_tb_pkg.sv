@@ -78,6 +78,23 @@ package hawkshead_tb_pkg;
     return line;
   endfunction
 
+  // distinct lines in one slice and set
+  function automatic void lines_in_set(int slice, int set, int count,
+                                       ref logic [LINE_W-1:0] lines [$]);
+    lines.delete();
+    while (lines.size() < count) begin
+      logic [LINE_W-1:0] line;
+      bit                fresh;
+      line  = line_in(slice, set);
+      fresh = 1'b1;
+      foreach (lines[index])
+        if (lines[index] == line)
+          fresh = 1'b0;
+      if (fresh)
+        lines.push_back(line);
+    end
+  endfunction
+
   function automatic logic [LINE_W-1:0] random_line();
     return LINE_W'({$urandom, $urandom});
   endfunction

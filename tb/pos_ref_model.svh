@@ -11,6 +11,9 @@ class pos_ref_model;
   int                  errors;
   int unsigned         next_uid;
 
+  // reads accepted per port since the last core reset, illegal ones included
+  int                  reads_accepted [2];
+
   // ingress responses in acceptance order, per port
   pos_request          expect_r [2][$];
   pos_request          expect_b [2][$];
@@ -168,10 +171,12 @@ class pos_ref_model;
     req.accepted = 1'b1;
     req.accept_time = now;
     note($sformatf("accepted %s", req.describe()));
-    if (req.write)
+    if (req.write) begin
       expect_b[req.port].push_back(req);
-    else
+    end else begin
+      req.read_number = reads_accepted[req.port]++;
       expect_r[req.port].push_back(req);
+    end
     if (!req.legal) begin
       burst_error_flag = 1'b1;
       return;
@@ -290,6 +295,7 @@ class pos_ref_model;
     undispatched--;
     req.dispatched = 1'b1;
     req.dispatch_time = now;
+    req.dispatch_cycle = cycle;
     req.memory_id     = id;
     req.snapshot   = line_value(line);
     req.memory_rresp  = RESP_OKAY;
@@ -305,6 +311,7 @@ class pos_ref_model;
     undispatched--;
     req.dispatched = 1'b1;
     req.dispatch_time = now;
+    req.dispatch_cycle = cycle - longint'(($realtime - now) / core_period_ns + 0.5);
     req.memory_id     = id;
     note($sformatf("memory AW %04h for %s", id, req.describe()));
     check_passed_write(req);
@@ -460,6 +467,7 @@ class pos_ref_model;
       req.memory_rresp = resp;
     if (last) begin
       req.memory_returned = 1'b1;
+      req.return_cycle    = cycle;
       release_line(req.line);
       at_memory.delete(id);
       lines_completed++;
@@ -474,6 +482,7 @@ class pos_ref_model;
     end
     req = at_memory[id];
     req.memory_returned = 1'b1;
+    req.return_cycle    = cycle;
     release_line(req.line);
     at_memory.delete(id);
     if (resp != RESP_OKAY) begin
@@ -562,6 +571,7 @@ class pos_ref_model;
     for (int port = 0; port < 2; port++) begin
       expect_r[port].delete();
       expect_b[port].delete();
+      reads_accepted[port] = 0;
     end
     pending_reads.delete();
     pending_writes.delete();

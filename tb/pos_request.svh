@@ -30,6 +30,7 @@ class pos_request;
   bit                   accepted;
   realtime              accept_time;
   longint unsigned      accept_cycle;
+  int                   read_number;
   int                   w_beats_in;
   realtime              wlast_time;
   bit                   done;
@@ -39,8 +40,10 @@ class pos_request;
   // memory-port history
   bit                   dispatched;
   realtime              dispatch_time;
+  longint unsigned      dispatch_cycle;
   logic [MEM_ID_W-1:0]  memory_id;
   bit                   memory_returned;
+  longint unsigned      return_cycle;
   logic [1:0]           memory_rresp;
   logic [2*DATA_W-1:0]  snapshot;
 

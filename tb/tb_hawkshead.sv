@@ -472,6 +472,58 @@ module tb_hawkshead;
   endtask
 
   // ==========================================================================
+  // Order checks
+  // ==========================================================================
+
+  function automatic string dispatch_trace(pos_request req);
+    string text;
+    text = $sformatf("%s accepted in cycle %0d", req.describe(), req.accept_cycle);
+    if (!req.dispatched)
+      return {text, ", never dispatched"};
+    text = {text, $sformatf(", dispatched in cycle %0d as memory ID %04h", req.dispatch_cycle,
+                            req.memory_id)};
+    if (req.memory_returned)
+      text = {text, $sformatf(", completed in cycle %0d", req.return_cycle)};
+    return text;
+  endfunction
+
+  // The second request of a line may reach the memory controller only after
+  // the first has completed there. Reads of one port take read-return lines
+  // in AR order, so for two such reads the return lines in their memory IDs
+  // also tell which of the two was dispatched first.
+  function automatic void expect_line_order(string name, pos_request first,
+                                            pos_request second);
+    logic [5:0] step;
+    if (!first.dispatched || !second.dispatched || !first.memory_returned) begin
+      model.fail($sformatf("%s: not both dispatched: %s; then %s", name, dispatch_trace(first),
+                           dispatch_trace(second)));
+      return;
+    end
+    if (second.dispatch_cycle <= first.return_cycle)
+      model.fail($sformatf("%s: dispatched before the older request completed: %s; then %s",
+                           name, dispatch_trace(first), dispatch_trace(second)));
+    if (first.write || second.write || first.port != second.port)
+      return;
+    step = second.memory_id[5:0] - first.memory_id[5:0];
+    if (step != 6'(second.read_number - first.read_number))
+      model.fail($sformatf("%s: reads of port %0d dispatched out of AR order: %s; then %s",
+                           name, first.port, dispatch_trace(first), dispatch_trace(second)));
+  endfunction
+
+  // every request of the first list dispatched before any of the second
+  function automatic void expect_all_before(string name, pos_request older [$],
+                                            pos_request younger [$]);
+    foreach (older[index])
+      foreach (younger[other])
+        if (!older[index].dispatched || !younger[other].dispatched ||
+            younger[other].dispatch_cycle <= older[index].dispatch_cycle) begin
+          model.fail($sformatf("%s: younger %s; older %s", name,
+                               dispatch_trace(younger[other]), dispatch_trace(older[index])));
+          return;
+        end
+  endfunction
+
+  // ==========================================================================
   // Lite tasks
   // ==========================================================================
 
@@ -715,6 +767,284 @@ module tb_hawkshead;
   endtask
 
   // ==========================================================================
+  // Directed cases
+  // ==========================================================================
+
+  // A lone request of a line completes around the arrival of two followers
+  // to that line, offered two cycles apart on the other port. The completion
+  // is swept from eight cycles before the first follower is offered to ten
+  // cycles after it is accepted, over every slice. With the set full, the
+  // other three ways are held by requests of the other kind, so that the
+  // first follower can only take the way that the completion clears.
+  task automatic sweep_two_followers(string name, bit tail_write, bit followers_write,
+                                     bit set_full);
+    $display("case %s from cycle %0d", name, cycle);
+    for (int delay = -8; delay <= 10; delay++) begin
+      logic [LINE_W-1:0] lines [$];
+      pos_request        holders [$];
+      pos_request        tail;
+      pos_request        first;
+      pos_request        second;
+      lines_in_set((delay + 8) % 4, $urandom_range(31), set_full ? 4 : 1, lines);
+      hold_r = 1'b1;
+      hold_b = 1'b1;
+      for (int index = 1; index < lines.size(); index++) begin
+        holders.push_back(tail_write ? make_read(index % 2, line_addr(lines[index]))
+                                     : make_write(index % 2, line_addr(lines[index])));
+        send(holders[index - 1]);
+      end
+      foreach (holders[index])
+        wait_until_dispatched(holders[index]);
+      tail = tail_write ? make_write(0, line_addr(lines[0])) : make_read(0, line_addr(lines[0]));
+      send(tail);
+      wait_until_dispatched(tail);
+      if (tail.write)
+        wait_until_done(tail);
+      wait_cycles(MEM_LATENCY + 4);
+
+      first  = followers_write ? make_write(1, line_addr(lines[0]))
+                               : make_read(1, line_addr(lines[0]));
+      second = followers_write ? make_write(1, line_addr(lines[0]))
+                               : make_read(1, line_addr(lines[0]));
+
+      // only the tail's own kind of response is released
+      if (delay < 0) begin
+        hold_r = tail_write;
+        hold_b = !tail_write;
+        wait_cycles(-delay);
+      end
+      first.not_before  = cycle;
+      second.not_before = cycle + 2;
+      send(first);
+      send(second);
+      if (delay >= 0) begin
+        wait_until_accepted(first, 200);
+        wait_cycles(delay);
+        hold_r = tail_write;
+        hold_b = !tail_write;
+      end
+      wait_until_dispatched(first, 400);
+      wait_cycles(MEM_LATENCY + 10);
+      hold_r = 1'b0;
+      hold_b = 1'b0;
+      wait_idle();
+      expect_line_order($sformatf("%s, completion at %0d", name, delay), tail, first);
+      expect_line_order($sformatf("%s, completion at %0d", name, delay), first, second);
+    end
+  endtask
+
+  // Four ways of one set are held at the memory by a read and three writes.
+  // Reads to four more lines of the set fill the park queue, and a read to
+  // another set of the slice must wait for the lookups. Releasing the held
+  // read frees one way, and each parked read retires before the next one
+  // gets the way.
+  task automatic full_park_queue();
+    logic [LINE_W-1:0] lines [$];
+    pos_request        holders [4];
+    pos_request        parked [4];
+    pos_request        other;
+    logic [31:0]       parks_before;
+    logic [31:0]       parks_after;
+    int                slice;
+    int                set;
+    slice = $urandom_range(3);
+    set   = $urandom_range(31);
+    lines_in_set(slice, set, 8, lines);
+    $display("case MC-3 from cycle %0d, slice %0d set %0d", cycle, slice, set);
+    wait_idle();
+    read_counter(REG_PARKS, parks_before);
+    hold_r = 1'b1;
+    hold_b = 1'b1;
+    foreach (holders[index]) begin
+      holders[index] = (index == 0) ? make_read(0, line_addr(lines[index]))
+                                    : make_write(index % 2, line_addr(lines[index]));
+      send(holders[index]);
+    end
+    foreach (holders[index])
+      wait_until_dispatched(holders[index]);
+
+    // parked in the order of their arrival
+    foreach (parked[index]) begin
+      parked[index] = make_read((index + 1) % 2, line_addr(lines[4 + index]));
+      parked[index].not_before = cycle + longint'(4 * index);
+      send(parked[index]);
+    end
+    foreach (parked[index])
+      wait_until_accepted(parked[index]);
+    wait_cycles(10);
+    other = make_read(1, line_addr(line_in(slice, (set + 16) % 32)));
+    send(other);
+    wait_until_accepted(other);
+    wait_cycles(40);
+    foreach (parked[index])
+      if (parked[index].dispatched)
+        model.fail($sformatf("MC-3: dispatched while every way of its set was held: %s",
+                             dispatch_trace(parked[index])));
+    if (other.dispatched)
+      model.fail($sformatf("MC-3: looked up while the park queue was full: %s",
+                           dispatch_trace(other)));
+
+    // one way at a time
+    hold_r = 1'b0;
+    wait_until_retired(parked[3], 1000);
+    hold_b = 1'b0;
+    wait_idle();
+    expect_line_order("MC-3, oldest parked request", holders[0], parked[0]);
+    for (int index = 1; index < 4; index++)
+      expect_line_order($sformatf("MC-3, parked request %0d", index), parked[index - 1],
+                        parked[index]);
+    if (!other.dispatched || other.dispatch_cycle <= holders[0].return_cycle)
+      model.fail($sformatf("MC-3: looked up while the park queue was full: %s; way holder %s",
+                           dispatch_trace(other), dispatch_trace(holders[0])));
+    read_counter(REG_PARKS, parks_after);
+    if (parks_after - parks_before != 32'd4)
+      model.fail($sformatf("MC-3: PARKS rose by %0d, expected 4", parks_after - parks_before));
+  endtask
+
+  // A miss to line Y parks in a full set. The read holding one way is
+  // released, and a second request to Y on the same port is offered from
+  // four cycles before the release to ten cycles after it.
+  task automatic park_then_same_line();
+    $display("case MC-4 from cycle %0d", cycle);
+    for (int delay = -4; delay <= 10; delay++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        logic [LINE_W-1:0] lines [$];
+        pos_request        holders [4];
+        pos_request        parked;
+        pos_request        second;
+        int                slice;
+        slice = (delay + 4 + kind) % 4;
+        lines_in_set(slice, $urandom_range(31), 5, lines);
+        hold_r = 1'b1;
+        hold_b = 1'b1;
+        foreach (holders[index]) begin
+          holders[index] = (index == 0) ? make_read(0, line_addr(lines[index]))
+                                        : make_write(index % 2, line_addr(lines[index]));
+          send(holders[index]);
+        end
+        foreach (holders[index])
+          wait_until_dispatched(holders[index]);
+        parked = kind ? make_write(1, line_addr(lines[4])) : make_read(1, line_addr(lines[4]));
+        second = kind ? make_write(1, line_addr(lines[4])) : make_read(1, line_addr(lines[4]));
+        send(parked);
+        wait_until_accepted(parked);
+        wait_cycles(10);
+        if (delay < 0) begin
+          send(second);
+          wait_until_accepted(second);
+          wait_cycles(-delay);
+          hold_r = 1'b0;
+        end else begin
+          hold_r = 1'b0;
+          wait_cycles(delay);
+          send(second);
+        end
+        wait_until_dispatched(parked);
+        wait_cycles(40);
+        hold_b = 1'b0;
+        wait_idle();
+        expect_line_order($sformatf("MC-4, request at %0d", delay), holders[0], parked);
+        expect_line_order($sformatf("MC-4, request at %0d", delay), parked, second);
+      end
+    end
+  endtask
+
+  // Requests accepted before a barrier but held at the ingress because
+  // their slice is full belong to the older epoch, so younger requests to
+  // other slices wait for them. Either the tracker is filled by reads to 128
+  // lines, one for each way of the table, or every buffer line by writes
+  // behind four held reads. The last older requests go to new lines, so
+  // only a full slice keeps them from the memory controller.
+  task automatic barrier_behind_full_slice(bit tracker_full);
+    logic [LINE_W-1:0] lines [$];
+    pos_request        older [$];
+    pos_request        younger [$];
+    pos_request        free_line [$];
+    string             full_part;
+    int                slice;
+    slice = $urandom_range(3);
+    wait_idle();
+    full_part = tracker_full ? "tracker" : "write buffer";
+    $display("case DR-17 with the %s full from cycle %0d, slice %0d", full_part, cycle, slice);
+    hold_r = 1'b1;
+    if (tracker_full) begin
+      for (int set = 0; set < 32; set++) begin
+        logic [LINE_W-1:0] set_lines [$];
+        lines_in_set(slice, set, 4, set_lines);
+        lines = {lines, set_lines};
+      end
+      for (int index = 0; index < TRACKER_FILL; index++) begin
+        older.push_back(make_read(index % 2, line_addr(lines[index])));
+        send(older[index]);
+      end
+      free_line.push_back(make_write(0, line_addr(line_in(slice, $urandom_range(31)))));
+    end else begin
+      int first_set;
+      first_set = $urandom_range(31);
+      for (int index = 0; index < 4; index++) begin
+        lines.push_back(line_in(slice, (first_set + 8 * index) % 32));
+        older.push_back(make_read(index % 2, line_addr(lines[index])));
+        send(older[index]);
+      end
+      foreach (older[index])
+        wait_until_dispatched(older[index]);
+      for (int index = 0; index < BUFFER_LINES; index++) begin
+        older.push_back(make_write(index % 2, line_addr(lines[index % 4])));
+        send(older[4 + index]);
+      end
+      for (int port = 0; port < 2; port++)
+        free_line.push_back(make_write(port, line_addr(line_in(slice, (first_set + 4) % 32))));
+    end
+    foreach (older[index])
+      wait_until_accepted(older[index], 1000);
+    wait_cycles(20);
+    if (tracker_full) begin
+      int at_memory;
+      at_memory = 0;
+      foreach (older[index])
+        at_memory += older[index].dispatched;
+      $display("DR-17: %0d of %0d reads at the memory", at_memory, older.size());
+    end
+    foreach (free_line[index]) begin
+      send(free_line[index]);
+      older.push_back(free_line[index]);
+    end
+    foreach (free_line[index])
+      wait_until_accepted(free_line[index], 1000);
+    wait_cycles(20);
+
+    // the barrier, then younger requests to the other slices
+    expect_write_ok(REG_BARRIER, 32'h1, "BARRIER");
+    for (int step = 1; step <= 2; step++) begin
+      int other;
+      other = (slice + step) % 4;
+      if (tracker_full) begin
+        younger.push_back(make_write(1, line_addr(line_in(other, $urandom_range(31)))));
+      end else begin
+        for (int port = 0; port < 2; port++)
+          younger.push_back(make_read(port, line_addr(line_in(other, $urandom_range(31)))));
+      end
+    end
+    foreach (younger[index])
+      send(younger[index]);
+    foreach (younger[index])
+      wait_until_accepted(younger[index], 1000);
+    wait_cycles(40);
+    foreach (younger[index])
+      if (younger[index].dispatched)
+        model.fail($sformatf("DR-17: dispatched while older requests wait for a full slice: %s",
+                             dispatch_trace(younger[index])));
+    foreach (free_line[index])
+      if (free_line[index].dispatched)
+        model.fail($sformatf("DR-17: request found no full slice: %s",
+                             dispatch_trace(free_line[index])));
+    hold_r = 1'b0;
+    wait_idle();
+    expect_all_before($sformatf("DR-17 with the %s full, barrier passed", full_part), older,
+                      younger);
+  endtask
+
+  // ==========================================================================
   // Runs
   // ==========================================================================
 
@@ -886,6 +1216,12 @@ module tb_hawkshead;
       end
     end
 
+    // second followers behind a completing read, and new requests to a
+    // line whose table clear is in flight
+    sweep_two_followers("MC-1", 1'b0, 1'b0, 1'b0);
+    sweep_two_followers("MC-2", 1'b1, 1'b1, 1'b1);
+    sweep_two_followers("MC-2 behind a read", 1'b0, 1'b1, 1'b1);
+
     // six requests to one set of one slice, with a hit in that set
     read_counter(REG_PARKS, parks_before);
     begin
@@ -915,6 +1251,10 @@ module tb_hawkshead;
     read_counter(REG_PARKS, parks_after);
     if (parks_after == parks_before)
       model.fail("a miss into a full set was not counted as parked");
+
+    // a full park queue, and a parked line asked for again
+    full_park_queue();
+    park_then_same_line();
 
     // single beats to each half, WRAP from the upper half, narrow beats
     for (int port = 0; port < 2; port++) begin
@@ -1207,6 +1547,10 @@ module tb_hawkshead;
       wait_cycles(10);
       expect_reg(REG_STATUS, 32'h0, "STATUS after the barriers closed", 32'h10f);
     end
+
+    // requests held at the ingress by a full slice when a barrier is written
+    barrier_behind_full_slice(1'b1);
+    barrier_behind_full_slice(1'b0);
 
     // a barrier on an idle block
     expect_write_ok(REG_BARRIER, 32'h1, "BARRIER");
