@@ -114,6 +114,82 @@ model = ["rtl/models/fakeram7_64x256.sv"]
 # ----------------------------------------------------------------------------
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["u_reset.u_core_reset.stage2_q*", "u_reset.core_open*"]
+to     = ["u_reset.u_core_open_sync.stage1_q*"]
+modes  = ["func"]
+reason = "the core reset state asserts with core_rst_n, asynchronously to lite_clk, and reaches the Lite port through two lite_clk stages"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "lite_rst_n", "pt_rst_n"]
+to     = ["u_reset.*"]
+modes  = ["func"]
+reason = "each reset asserts asynchronously and is released through the two-stage synchronizer of its own domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "lite_rst_n", "pt_rst_n"]
+modes  = ["func"]
+reason = "assertion passes the synchronizers' asynchronous clear to the registers' synchronous reset logic, the forced-low port handshakes and the slices' reset pins; each reset is held for at least 16 core_clk, 8 lite_clk or 8 pt_clk cycles (interface, section 7), so a register that samples the assertion edge takes its reset value at the next edge, and release reaches them only from the last synchronizer stage"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "lite_rst_n", "pt_rst_n"]
+modes  = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so the tester drives each reset straight while the chains shift"
+
+# ----------------------------------------------------------------------------
+# Scan port budgets, in both modes: at least 450 ps outside on every chain
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name     = "scan_in*"
+input_ns = [0.0, 0.450]
+
+[[timing.port]]
+name      = "scan_out*"
+output_ns = [0.0, 0.450]
+
+# ----------------------------------------------------------------------------
+# Slice partition, hardened and placed four times
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name   = "pos_slice"
+lef    = "build/pos_slice/abstract/pos_slice.lef"
+gds    = "build/pos_slice/flow/results/asap7/pos_slice/base/6_final.gds"
+lib    = { slow = "build/pos_slice/abstract/pos_slice_slow.lib", typical = "build/pos_slice/abstract/pos_slice_typical.lib", fast = "build/pos_slice/abstract/pos_slice_fast.lib" }
+model  = ["rtl/slice/pos_slice.sv"]
+report = "build/signoff/pos_slice/report.json"
+
+# ----------------------------------------------------------------------------
+# SRAMs: kit views, own models
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_32x46"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeram_32x46.lef"
+lib   = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_32x46.lib"
+model = ["rtl/models/fakeram_32x46.sv"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeram7_128x64.lef"
+lib   = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_128x64.lib"
+model = ["rtl/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef"
+lib   = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
 scheme = "reset"
 from   = ["core_rst_n", "lite_rst_n", "pt_rst_n"]
 modes  = ["func"]
@@ -141,3 +217,34 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after global placement"
+
+# ----------------------------------------------------------------------------
+# Constant outputs and unread inputs
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_araddr[4]", "m_axi_araddr[5]", "m_axi_awaddr[0]", "m_axi_awaddr[1]", "m_axi_awaddr[2]", "m_axi_awaddr[3]", "m_axi_awaddr[4]", "m_axi_awaddr[5]",
+          "m_axi_arlen", "m_axi_awlen", "m_axi_arsize", "m_axi_awsize", "m_axi_arburst", "m_axi_awburst"]
+reason = "the memory port always moves one whole line as an INCR burst of two 32-byte beats from the line's first byte (interface, section 4.1)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["m_axi_bid[0]", "m_axi_bid[1]", "m_axi_bid[2]", "m_axi_bid[3]", "m_axi_bid[4]", "m_axi_bid[5]", "m_axi_bid[6]"]
+reason = "a write's memory ID carries only the slice and the tracker index in bits 15 to 7; bits 6 to 0 are zero for a write (interface, section 4.3)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s0_axi_araddr[0]", "s0_axi_araddr[1]", "s0_axi_araddr[2]", "s0_axi_araddr[3]", "s0_axi_araddr[4]", "s0_axi_awaddr[0]", "s0_axi_awaddr[1]", "s0_axi_awaddr[2]", "s0_axi_awaddr[3]", "s0_axi_awaddr[4]",
+          "s1_axi_araddr[0]", "s1_axi_araddr[1]", "s1_axi_araddr[2]", "s1_axi_araddr[3]", "s1_axi_araddr[4]", "s1_axi_awaddr[0]", "s1_axi_awaddr[1]", "s1_axi_awaddr[2]", "s1_axi_awaddr[3]", "s1_axi_awaddr[4]"]
+reason = "a burst moves whole 32-byte beats, so address bits 4 to 0 select nothing (interface, section 3.1)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "the Lite registers are 32-bit words at word-aligned offsets"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axil_wdata[2]", "s_axil_wdata[3]", "s_axil_wdata[4]", "s_axil_wdata[5]", "s_axil_wdata[6]", "s_axil_wdata[7]", "s_axil_wdata[8]", "s_axil_wdata[9]", "s_axil_wdata[10]", "s_axil_wdata[11]", "s_axil_wdata[12]", "s_axil_wdata[13]", "s_axil_wdata[14]", "s_axil_wdata[15]", "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axil_wstrb[1]", "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
+reason = "every writable Lite register bit lies in bits 1 and 0 (CONTROL and ERROR), and BARRIER takes any write, so the upper data bits and strobes are never stored"

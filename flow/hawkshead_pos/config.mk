@@ -69,10 +69,13 @@ export STRAP_WIDTH   = 0.12
 export STRAP_SPACING = 0.072
 export STRAP_PITCH   = 4.32
 export STRAP_OFFSET  = 1.08
-export MESH_WIDTH    = 1.6
-export MESH_SPACING  = 1.0
-export MESH_PITCH    = 21.6
-export MESH_OFFSET   = 5.4
+export MESH_WIDTH       = 1.6
+export MESH_SPACING     = 1.0
+export MESH_PITCH       = 21.6
+export MESH_OFFSET      = 5.4
+export BUMP_STRAP_WIDTH = 2.0
+export BUMP_STRAP_PITCH = 10.8
+export STACK_ROWS       = 6
 
 # ----------------------------------------------------------------------------
 # Placement

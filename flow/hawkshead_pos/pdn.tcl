@@ -16,7 +16,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------------
 
 # Rails and M5 straps as in the slice, then the mesh on M8 and M9. M6 and
-# M7 carry only the via stacks, so they stay free for the buses.
+# M7 carry only the via stacks, so they stay free for the buses. The M9
+# straps under the bumps stand twice as dense as the M8 ones at the kit's
+# widest M9, because each bump's current spreads along them first. A wider
+# or denser M8 would take M6 tracks under its via stacks.
 define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
@@ -25,14 +28,15 @@ add_pdn_stripe -grid core -layer M5 -width $::env(STRAP_WIDTH) -spacing $::env(S
   -pitch $::env(STRAP_PITCH) -offset $::env(STRAP_OFFSET)
 add_pdn_stripe -grid core -layer M8 -width $::env(MESH_WIDTH) -spacing $::env(MESH_SPACING) \
   -pitch $::env(MESH_PITCH) -offset $::env(MESH_OFFSET)
-add_pdn_stripe -grid core -layer M9 -width $::env(MESH_WIDTH) -spacing $::env(MESH_SPACING) \
-  -pitch $::env(MESH_PITCH) -offset $::env(MESH_OFFSET)
+add_pdn_stripe -grid core -layer M9 -width $::env(BUMP_STRAP_WIDTH) -spacing $::env(MESH_SPACING) \
+  -pitch $::env(BUMP_STRAP_PITCH) -offset $::env(MESH_OFFSET)
 
 # Cut pitches keep the V6 and V8 arrays at the kit's spacing, which the
-# generator's default arrays break.
+# generator's default arrays break. Rows of the M5 to M8 stacks are limited
+# so that their M6 pads stay within the kit's largest M6 width of 0.64 um.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows $::env(STACK_ROWS)
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ----------------------------------------------------------------------------
@@ -44,7 +48,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # M5 lie in the columns of the straps and are reached from that gap.
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells {pos_slice} \
   -halo [lrepeat 4 $::env(MACRO_ROWS_HALO_Y)]
-add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch 0.078 -max_rows $::env(STACK_ROWS)
 
 # ----------------------------------------------------------------------------
 # Read-return SRAMs
