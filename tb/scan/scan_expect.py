@@ -67,7 +67,7 @@ def scan_flops(module, cells):
         if not match:
             continue
         port, inversions = clock_source(pins["CLK"][0], drivers, pins_of)
-        if inversions:
+        if inversions % 2:
             raise ValueError(f"{name}: inverted clock, chain timing not derived")
         edge = "rising" if match.group(1) == "H" else "falling"
         counts = domains.setdefault(port, {"rising": 0, "falling": 0})
