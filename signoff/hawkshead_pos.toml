@@ -115,7 +115,7 @@ model = ["rtl/models/fakeram7_64x256.sv"]
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_reset.u_core_reset.stage2_q*", "u_reset.core_open*"]
+from   = ["core_rst_n"]
 to     = ["u_reset.u_core_open_sync.stage1_q*"]
 modes  = ["func"]
 reason = "the core reset state asserts with core_rst_n, asynchronously to lite_clk, and reaches the Lite port through two lite_clk stages"
@@ -123,90 +123,22 @@ reason = "the core reset state asserts with core_rst_n, asynchronously to lite_c
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n", "lite_rst_n", "pt_rst_n"]
-to     = ["u_reset.*"]
+to     = ["u_reset.u_core_reset.stage*", "u_reset.u_core_port_reset.stage*",
+          "u_reset.u_lite_reset.stage*", "u_reset.u_pt_reset.stage*"]
 modes  = ["func"]
 reason = "each reset asserts asynchronously and is released through the two-stage synchronizer of its own domain"
 
 [[crossing]]
 scheme = "other"
-from   = ["core_rst_n", "lite_rst_n", "pt_rst_n"]
+from   = ["core_rst_n", "lite_rst_n"]
 modes  = ["func"]
-reason = "assertion passes the synchronizers' asynchronous clear to the registers' synchronous reset logic, the forced-low port handshakes and the slices' reset pins; each reset is held for at least 16 core_clk, 8 lite_clk or 8 pt_clk cycles (interface, section 7), so a register that samples the assertion edge takes its reset value at the next edge, and release reaches them only from the last synchronizer stage"
+reason = "assertion passes the synchronizers' asynchronous clear to the registers' synchronous reset logic, the forced-low port handshakes, the reset sequencer and the slices' reset pins; lite_rst_n's synchronized reset also clears the Lite command flops, which are timed with core_clk; each reset is held for at least 16 core_clk or 8 lite_clk cycles (interface, section 7), so a register that samples the assertion edge takes its reset value at the next edge, and release reaches these registers only from the last synchronizer stage"
 
 [[crossing]]
 scheme = "other"
 from   = ["core_rst_n", "lite_rst_n", "pt_rst_n"]
 modes  = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, so the tester drives each reset straight while the chains shift"
-
-# ----------------------------------------------------------------------------
-# Scan port budgets, in both modes: at least 450 ps outside on every chain
-# ----------------------------------------------------------------------------
-
-[[timing.port]]
-name     = "scan_in*"
-input_ns = [0.0, 0.450]
-
-[[timing.port]]
-name      = "scan_out*"
-output_ns = [0.0, 0.450]
-
-# ----------------------------------------------------------------------------
-# Slice partition, hardened and placed four times
-# ----------------------------------------------------------------------------
-
-[[macro]]
-name   = "pos_slice"
-lef    = "build/pos_slice/abstract/pos_slice.lef"
-gds    = "build/pos_slice/flow/results/asap7/pos_slice/base/6_final.gds"
-lib    = { slow = "build/pos_slice/abstract/pos_slice_slow.lib", typical = "build/pos_slice/abstract/pos_slice_typical.lib", fast = "build/pos_slice/abstract/pos_slice_fast.lib" }
-model  = ["rtl/slice/pos_slice.sv"]
-report = "build/signoff/pos_slice/report.json"
-
-# ----------------------------------------------------------------------------
-# SRAMs: kit views, own models
-# ----------------------------------------------------------------------------
-
-[[macro]]
-name  = "fakeram_32x46"
-lef   = "$FLOW_HOME/platforms/asap7/lef/fakeram_32x46.lef"
-lib   = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_32x46.lib"
-model = ["rtl/models/fakeram_32x46.sv"]
-
-[[macro]]
-name  = "fakeram7_128x64"
-lef   = "$FLOW_HOME/platforms/asap7/lef/fakeram7_128x64.lef"
-lib   = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_128x64.lib"
-model = ["rtl/models/fakeram7_128x64.sv"]
-
-[[macro]]
-name  = "fakeram7_64x256"
-lef   = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef"
-lib   = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib"
-model = ["rtl/models/fakeram7_64x256.sv"]
-
-# ----------------------------------------------------------------------------
-# Crossings
-# ----------------------------------------------------------------------------
-
-[[crossing]]
-scheme = "reset"
-from   = ["core_rst_n", "lite_rst_n", "pt_rst_n"]
-modes  = ["func"]
-reason = "each reset asserts asynchronously and is released through the two-stage synchronizer of its own domain"
-
-[[crossing]]
-scheme = "other"
-from   = ["core_rst_n", "lite_rst_n", "pt_rst_n"]
-modes  = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, so the tester drives each reset straight while the chains shift"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_reset.u_core_reset.stage2_q*", "u_reset.core_open*"]
-to     = ["u_reset.u_core_open_sync.stage1_q*"]
-modes  = ["func"]
-reason = "the core reset state asserts with core_rst_n, asynchronously to lite_clk, and reaches the Lite port through two lite_clk stages"
 
 # ----------------------------------------------------------------------------
 # Scan
