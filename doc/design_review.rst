@@ -80,8 +80,9 @@ The findings are listed below.
        32 cycles and holds ``req_ready`` low meanwhile. The SRAM models
        power up unknown.
      - ``+test=reset_core`` with an access in the first cycle after the
-       clear. ``+test=reset_all``. Four-state simulation after each reset
-       (planned). Netlist runs from random starts at sign-off (planned).
+       clear. ``+test=reset_all``. ``make four-state`` on the RTL and the
+       final netlists (no unknown valid or ready, run r11). Sign-off's
+       netlist runs from random starts (gatesim, runs r09 and r11).
    * - DR-6
      - A core reset that falls while an ingress ready is high from a flop
        lets the master finish a handshake that the block never records. A
@@ -100,16 +101,17 @@ The findings are listed below.
      - High
      - The bus runs north on M7 over ``u_slice1``, which offers about 1,300
        tracks over a span of 176 um that needs no repeater.
-     - Top global route with no overflow (planned). Floorplan check of the
-       routing layers (planned).
+     - Top global route with every edge inside its free tracks, 660 nets
+       across the slice row held to M6 and M7 (run r10). Floorplan check
+       of the routing layers on the routed top (run r11).
    * - DR-8
      - A slice of 84 x 166 um gives 7,530 um2 at 54%. Macros and flops take
        about 5,700 um2, which leaves too little for the other 20,600 cells.
      - Medium
      - The first floorplan uses 88 x 176 um per slice and a die of 412 x
        258 um. The outline is set again from the first synthesis.
-     - Utilization check of the placed slice (planned). Die-area goal at
-       RTL freeze (planned).
+     - Utilization check of the routed slice: 57.2% against 54%, an open
+       item (run r09). Die-area goals of both levels at RTL freeze.
    * - DR-9
      - The SRAM Liberty is typical only. At SS the clock to output is about
        305 ps against the 240 ps planned, and the setup about 70 ps. The
@@ -118,8 +120,9 @@ The findings are listed below.
      - Medium
      - The SDC derates the SRAM arcs by 1.4 late at SS and 0.8 early at FF.
        The hold buffers are in the cell and area budgets.
-     - Sign-off timing at SS and FF with those derates (planned). The
-       timing record marks SRAM paths as estimates.
+     - Sign-off timing at SS and FF with those derates (runs r09 and r11),
+       and flat timing with them on every slice SRAM (run r11). The timing
+       record marks SRAM paths as estimates.
    * - DR-10
      - The completion port has no ready, and a slice can receive more than
        one completion in a cycle (a last R beat and a B) while the retire
@@ -170,7 +173,8 @@ The findings are listed below.
      - High
      - The top's IR analysis loads each slice with its own total power at
        its supply pins, and fails when a partition has no load.
-     - Top IR analysis at sign-off (planned).
+     - Top IR analysis at sign-off with each slice at 37.8 mW: 5.2% (VDD)
+       and 8.7% (VSS) against 2.0%, an open item (run r11).
    * - DR-15
      - A write is answered OKAY on its ingress port, and the memory
        controller later answers SLVERR. The memory B served only as a

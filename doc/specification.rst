@@ -308,18 +308,29 @@ layers.
 ==========
 
 ``core_clk`` drives the top's registers, the four slice clock pins and the
-four read-return SRAMs. The SRAM clock pins are hung on the register tree
-after the tree is built, so that their arrival matches the registers that
-drive them. The insertion delay of the slice is taken from its Liberty view
-and balanced at the top, so that the top's registers at the slice boundary
-and the slice's own registers see the same mean arrival. The residual skew is
-taken from the slice's 450 ps at its pins (Hawkshead-PoS integration notes,
-section 6.2).
+four read-return SRAMs. The SRAM clock pins are taken off the tree before it
+is built and hung on the register tree afterwards, each through a buffer of
+its own beside the nearest leaf of the same clock, so that an SRAM is clocked
+with the registers around it and not on a tree of its own.
 
-``lite_clk`` has a small tree, balanced against ``core_clk`` at the registers
-where the two domains meet. ``pt_clk`` reaches both strips, with the port
-registers within 50 ps of its mean arrival. Clock-tree buffers, inverters and
-clock gates are RVT or LVT. The write buffer's strobe registers are clock
+The slice's own tree is balanced at the top. The slice's Liberty views are
+written from its routed layout and carry its insertion delay as clock-tree
+paths (185 to 238 ps at SS and 144 to 162 ps at FF, run r09). The top's tree
+builder reads them and feeds each slice clock pin that much ahead of the top's
+registers: the slice pins are clocked at about 155 ps and the top's registers
+at about 400 to 450 ps at SS (run r11). The slice's registers and the top's
+registers at the boundary therefore see about the same mean arrival, and the
+slice's 450 ps at its pins (integration notes, section 6.2) holds as budgeted.
+Flat timing across both levels confirms it (section 14.3).
+
+``lite_clk`` has a small tree of its own for its 75 registers. The tree
+builder balances each clock alone, so the flow then puts a chain of clock
+buffers at the root of ``lite_clk`` until the mean latency of its registers
+meets that of the ``core_clk`` registers. Ten stages bring it to 414 ps
+against 397 ps (run r11), so paths between the two domains need no hold
+padding. ``pt_clk`` reaches both strips, with the port registers within 50 ps
+of its mean arrival. Clock-tree buffers, inverters and clock gates are RVT or
+LVT, from the restricted list. The write buffer's strobe registers are clock
 gated per line through ``clock_gate``, whose test enable is ``scan_en``.
 
 6 Resets
@@ -380,18 +391,21 @@ own, so no chain crosses a clock. The chains are assigned as follows.
 =====  ==========  =========================================  ================
 Chain  Clock       Registers                                  Length
 =====  ==========  =========================================  ================
-0      core_clk    Top, core domain                           planned
-1      lite_clk    Lite registers                             planned
-2      pt_clk      Pass-through stages                        1,152 estimated
-3-6    core_clk    ``u_slice0`` to ``u_slice3``, one each      5,400 estimated
+0      core_clk    Top, core domain                           9,380
+1      lite_clk    Lite registers                             73
+2      pt_clk      Pass-through stages                        1,153
+3-6    core_clk    ``u_slice0`` to ``u_slice3``, one each      8,050 each
 =====  ==========  =========================================  ================
 
 No chain ends on the first stage of a synchronizer. The slice chains run
 through the slice's own ``scan_in`` and ``scan_out`` to the top ports.
-``scan_en`` gets a buffer tree. The kit's scan flop has only an inverted
-output, so a chain may invert between flops, and the shift simulation takes
-each chain's parity from the stitched netlist. In the RTL, ``scan_out`` is
-tied to 0.
+``scan_en`` and ``test_mode`` get buffer trees: the top's layout takes them
+as free inputs, since under case analysis repair leaves their ten thousand
+loads on one net. The kit's scan flop has only an inverted output, so a chain
+may invert between flops, and the shift simulation takes each chain's parity
+from the stitched netlist. The reset synchronizers' flops have asynchronous
+resets and no scan twin, so they stay off the chains. In the RTL, ``scan_out``
+is tied to 0.
 
 8 Memories
 ==========
@@ -475,22 +489,29 @@ slices, with repeaters in the three channels. The read data from
 10.1 Grid
 ---------
 
-Every level has M1 and M2 rails under the cell rows and M5 straps. The slice's
-supply pins are its M5 straps. The top adds VDD and VSS straps on M8 (east to
-west) and M9 (north to south), which reach the M5 straps of the top and of
-the slices by via stacks through M6 and M7. The stacks take a few M6 and M7
-tracks at each crossing, and no M6 or M7 strap is used.
+Every level has M1 and M2 rails under the cell rows and M5 straps at a 4.32 um
+pitch. The slice's supply pins are its M5 straps. The top adds VDD and VSS
+straps on M8 (east to west, 1.6 um wide at a 21.6 um pitch) and M9 (north to
+south, 2.0 um wide at a 10.8 um pitch), which reach the M5 straps of the top
+and of the slices by via stacks through M6 and M7. The stacks keep six rows
+of cuts, so that their M6 pads stay within the kit's largest M6 width of
+0.64 um, and no M6 or M7 strap is used. The top's M5 straps stop one row halo
+(0.54 um) short of the slices, because some slice pins on M5 lie in the
+columns of the straps and are reached from that gap. M9 is denser than M8
+because each bump's current spreads along M9 first, while a denser M8 would
+take M6 tracks under its stacks.
 
 10.2 Bumps
 ----------
 
-The supply enters through bumps on the M9 straps. The bumps are 16 x 16 um
-pads in five rows at y = 29, 79, 129, 179 and 229 um. In each row they stand
-25 um apart, from x = 31 um to x = 381 um, and the rails alternate by column
-(VDD in the column at x = 31 um). Each rail therefore has a bump every 50 um
-in both directions, with 40 VDD and 35 VSS bumps in all. An M9 strap of the
-same rail runs under each column. The top's IR analysis takes the strap
-points under each pad as its sources.
+The supply enters through 16 x 16 um bumps on a 43.2 um square array, with
+the rails alternating as on a checkerboard. The rows stand at y = 21.6 um
+and every 43.2 um above, six rows in all, and the columns start at the first
+VDD strap of M9 (x = 6.5 um). Each rail therefore has a bump every 61 um on
+the diagonals, with 30 VDD and 30 VSS bumps. Every bump lies over the M9
+straps of its rail, and the IR analysis takes nine points on each such strap
+under the pad (three across, three along) as its sources. The list is written
+from the routed layout by ``scripts/bump_plan.py``.
 
 10.3 IR drop
 ------------
@@ -507,12 +528,17 @@ hawkshead_pos  2.0%      The bumps to the partition pins
 
 The top's share covers the drop to the slices' supply pins, so it must be
 measured with the slices' current flowing. The top's analysis therefore loads
-each slice with its own total power, taken from that slice's power run, at
-its supply pins, together with the top's own cells and its four read-return
-banks. The analysis fails when a partition has no load. The slice's SRAMs
-alone are 56 mW of the 72 mW of SRAM power, so leaving them out would hide
-most of the drop. Both analyses take their activity from the testbench's
-workload run.
+each slice with its own total power, taken from that slice's power run
+(37.8 mW), together with the top's own cells and its four read-return banks.
+The slice's SRAMs alone are 56 mW of the 72 mW of SRAM power, so leaving them
+out would hide most of the drop. Both analyses take their activity from the
+testbench's workload run.
+
+The sign-off analysis applies each slice's power at one node at the slice's
+centre rather than spread over its M5 straps. That node reads 36.7 mV (VDD)
+and 60.6 mV (VSS) of drop, 5.2% and 8.7%, while the top's own cells read at
+most 21.6 mV and 23.6 mV, 3.1% and 3.4% (run r11). Both are over the 2.0%
+share, and the top's IR drop is an open item.
 
 11 Budgets
 ==========
@@ -820,11 +846,34 @@ on an idle block measures ``first_dispatch_cycles``.
 14.3 Own checks
 ---------------
 
-Besides the sign-off command, the project's own scripts cover a scan shift
-simulation through every chain, a four-state simulation in which no control
-output is unknown after each reset, flat timing across the hierarchy, the
-cell-list and SLVT report, and a check of the placed design against the
-floorplan and scan targets. The cell-list report and the floorplan and
-placement checks run in continuous integration on every change. The scan
-shift simulation, the four-state simulation after each reset and the flat
-timing are planned.
+Besides the sign-off command, the project's own scripts cover the items
+below. Their results on the routed layouts are in runs/ (run r11).
+
+=============================  ==================================  ============================
+Check                          Target                              Command
+=============================  ==================================  ============================
+Scan shift                     Every chain shifts a pattern with   ``make scan-shift``
+                               its derived length and parity
+Four-state reset               No valid or ready unknown after     ``make four-state``
+                               each reset, RTL and netlists
+Flat timing                    No negative setup or hold slack,    ``make flat-timing``
+                               both modes, SS and FF, both levels
+                               with their extracted parasitics
+Cell list and SLVT share       No off-list instance, SLVT at most  ``make cells``
+                               25%, on the routed layouts
+Floorplan and scan targets     Utilization, keep-outs, pin sides,  ``make check-routed-LEVEL``
+                               macro orientation, chains, layers
+=============================  ==================================  ============================
+
+Each of them was seen to fail on a bad input (``make test-scan-shift``,
+``make test-four-state``, ``make test-flat-timing`` and
+``make test-cell-report``). The cell-list report and the floorplan and
+placement checks on the placed slice also run in continuous integration.
+
+14.4 RTL freeze
+---------------
+
+The RTL is frozen at commit 1bc76e2, the last change to rtl/, which the first
+whole sign-off runs of both levels did not ask to change. From freeze on, an
+RTL change needs a reason from a report, a review or a failing test, and
+line and branch coverage run in continuous integration with the bench.
