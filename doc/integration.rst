@@ -133,8 +133,13 @@ for the top from the bumps to the slices' supply pins and 1.0% for each slice
 from its pins. The top's analysis loads each slice with that slice's own
 total power at its supply pins (Hawkshead-PoS specification, section 10.3).
 The SRAM powers are given in the specification, section 8, and the power of
-the logic comes from the power run on the testbench's workload activity
-(planned).
+the logic comes from the power run on the testbench's workload activity. At
+that activity the block draws 204 mW, of which each slice takes 37.8 mW
+(runs r09 and r11). The bump plan of the specification, section 10.2, is an
+assumption of this block: 16 um pads on a 43.2 um array with the rails in a
+checkerboard. A chip whose bump array differs must give the top's IR
+analysis its own feed points (``scripts/bump_plan.py`` writes them from the
+routed layout).
 
 6 Partition
 ===========
@@ -144,7 +149,7 @@ the logic comes from the power run on the testbench's workload activity
 
 ``pos_slice`` is hardened once and placed four times in R0. Its ports are
 listed in the Hawkshead-PoS interface, section 9. It routes M1 to M5, and its
-pins are on M4 and M5. The ports on each edge are listed below.
+pins are on M5. The ports on each edge are listed below.
 
 =====  ===========================================================  ======
 Edge   Ports                                                        Pins
@@ -169,9 +174,13 @@ wire and buffers. The top gets the other 800 ps for its register, its wires
 and the slice's clock arrival. A script of the project times the levels
 flat, with each level's own parasitics, to check the split.
 
-The slice's clock insertion delay is taken from its Liberty view and
-balanced at the top, so that the top's registers at the slice boundary and
-the slice's registers see the same mean arrival.
+The slice's clock insertion delay is carried in its Liberty views as
+clock-tree paths, and the top's tree feeds each slice clock pin that much
+early, so that the top's registers at the slice boundary and the slice's
+registers see about the same mean arrival. Flat timing of both levels with
+their own parasitics shows +43 ps of hold and +256 ps of setup on the paths
+into the slices at the worst corners (Hawkshead-PoS specification, section
+14.3).
 
 6.3 Views
 ---------
@@ -182,8 +191,8 @@ The slice is handed to the top as the views below.
 View         Content
 ===========  ==================================================================
 LEF          Outline, pins and routing obstructions on M1 to M5
-Liberty      One view for SS and one for FF, each written with only its own
-             corner loaded
+Liberty      One view each for SS, TT and FF, each written with only its own
+             corner loaded, with the tree's insertion delay
 Netlist      Gate netlist after routing
 SPEF         Parasitics at each corner, for flat timing
 GDS          Layout, merged into the top
@@ -193,13 +202,18 @@ Power        Total power at the workload activity, for the top's IR analysis
 The Liberty views are written from an SDC without ``set_driving_cell``,
 because a view written with it counts the driving cell's delay into every
 arc. A view written with several corners loaded takes the slow corner's clock
-to output for all of them, which hides hold faults at the top. The first
-floorplan of the top uses an abstract of the placed slice, and the routed
-slice replaces it before sign-off.
+to output for all of them, which hides hold faults at the top. The views
+are written from the routed slice, so the top is rebuilt whenever their
+content changes.
 
 6.4 Hand-off
 ------------
 
 The block is handed over as the GDS, LEF, Liberty, netlist, SPEF and SDC of
 each level, and the per-level cell-list and SLVT report. The SDC is given for
-each mode, ``func`` and ``shift``.
+each mode, ``func`` and ``shift``. ``make handoff`` collects them under
+``build/handoff/LEVEL/`` with a list of their checksums. The top's own LEF
+and Liberty views are written the same way as the slice's. The constraints
+source the sign-off command's helper for the port budgets, which count from
+the mean clock arrival at the registers, so a parent that times the block
+needs that helper or the budgets restated against its own clock.
