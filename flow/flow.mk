@@ -26,6 +26,10 @@ build/hawkshead_pos/layout.func.sdc: $(hawkshead_pos_SDC)
 # in placement's repairs, where it only slows long wires
 LAYOUT_DONT_USE ?= $(strip $(KIT_DONT_USE)) DFFHQx4* DFFLQx4* HB*
 
+# The list goes to the flow through the environment, which keeps the
+# command lines in the logs short.
+export LAYOUT_DONT_USE
+
 layout_work    = $(CURDIR)/build/$(1)/flow
 layout_results = $(call layout_work,$(1))/results/asap7/$(1)/base
 
@@ -40,7 +44,7 @@ layout_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   TOOL_TCL=$($(1)_TOOL_TCL) \
   NUM_CORES=$(LAYOUT_CORES) \
   SDC_FILE=$(abspath $($(1)_LAYOUT_SDC)) \
-  DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
+  DONT_USE_CELLS="$$LAYOUT_DONT_USE" \
   OPENROAD_EXE=$(OPENROAD_EXE)
 
 # Run one of the flow's own scripts in the level's environment
