@@ -160,10 +160,12 @@ $(call layout_work,$(1))/reports/asap7/$(1)/base/$(1)_routed.png: $(call layout_
 	QT_QPA_PLATFORM=offscreen $$(call layout_make,$(1)) OPENROAD_EXE=$(shell command -v openroad) \
 	  run RUN_SCRIPT=$(FLOW_DIR)/scripts/routed_image.tcl RUN_LOG_NAME_STEM=routed_image
 
-# Floorplan, scan and placement targets held on the routed layout
+# Floorplan, scan and placement targets held on the routed layout, with
+# the functional constraints as sign-off reads them
 check-routed-$(1): $(call layout_results,$(1))/6_final.gds
 	$$(call layout_script,$(1),$(CURDIR)/scripts/check_placed.tcl) \
-	  CHECK_ODB=$(call layout_results,$(1))/6_final.odb RUN_LOG_NAME_STEM=check_placed_routed
+	  CHECK_ODB=$(call layout_results,$(1))/6_final.odb CHECK_SDC=$(abspath $($(1)_SDC)) \
+	  RUN_LOG_NAME_STEM=check_placed_routed
 	$$(call layout_script,$(1),$(CURDIR)/scripts/check_floorplan.tcl) \
 	  CHECK_ODB=$(call layout_results,$(1))/6_final.odb RUN_LOG_NAME_STEM=check_floorplan_routed
 

@@ -359,7 +359,7 @@ proc scan_loads { net depth } {
     set master [[$inst getMaster] getName]
     if { [regexp {^SDF[HL]x} $master] && [[$iterm getMTerm] getName] eq "SI" } {
       lappend found $inst
-    } elseif { $depth > 0 && [regexp {^(BUF|INV|HB)} $master] } {
+    } elseif { $depth > 0 && [regexp {^(BUF|INV|CKINV|HB)} $master] } {
       foreach output [$inst getITerms] {
         if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
           lappend found {*}[scan_loads [$output getNet] [expr {$depth - 1}]]
@@ -382,7 +382,7 @@ proc reaches_port { net port depth } {
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if { [$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] } {
+    if { [$iterm isInputSignal] && [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]] } {
       foreach output [$inst getITerms] {
         if { [$output isOutputSignal] && [$output getNet] ne "NULL" &&
              [reaches_port [$output getNet] $port [expr {$depth - 1}]] } {
