@@ -55,25 +55,25 @@ Own scripts
 
 The project's own scripts ran on the routed layouts of this run.
 
-=============================  =================================================  ======
-Check                          Result                                             Verdict
-=============================  =================================================  ======
-Scan shift (``make             slice 1 chain of 8,050 flops; top 7 chains         pass
-scan-shift``)                  (9,380, 73, 1,153 and 4 x 8,050), 43,254 bits
-                               shifted, 0 wrong
-Four-state reset (``make       0 unknown valids or readies after each reset       pass
-four-state``)                  alone and together, RTL and both netlists;
-                               ingress ports open 36 cycles and the Lite port
-                               40 cycles after a core reset
-Flat timing (``make            setup +93.9 ps (SS), hold +5.2 ps (FF), both       pass
-flat-timing``)                 modes; into the slices hold +44.5 ps, inside
-                               them +12.9 ps at FF
-Cell list (``make cells``)     0 off-list at both levels; SLVT 0.1% (slice),      pass
-                               1.1% (top)
-Floorplan and scan targets     top 0 failures (channels 11.66 um, aspect 1.60,    top pass,
-(``make check-routed-LEVEL``)  chains per domain, supply on M1, M2, M5, M8,       slice fail
-                               M9); slice utilization 57.2% against 54%
-=============================  =================================================  ======
+============================  =================================================  =========
+Check                         Result                                             Verdict
+============================  =================================================  =========
+``make scan-shift``           slice 1 chain of 8,050 flops; top 7 chains         pass
+                              (9,380, 73, 1,153 and 4 x 8,050), 43,254 bits
+                              shifted, 0 wrong
+``make four-state``           0 unknown valids or readies after each reset       pass
+                              alone and together, RTL and both netlists;
+                              ingress ports open 36 cycles and the Lite port
+                              40 cycles after a core reset
+``make flat-timing``          setup +93.9 ps (SS), hold +5.2 ps (FF), both       pass
+                              modes; into the slices hold +44.5 ps, inside
+                              them +12.9 ps at FF
+``make cells``                0 off-list at both levels; SLVT 0.1% (slice),      pass
+                              1.1% (top)
+``make check-routed-LEVEL``   top 0 failures (channels 11.66 um, aspect 1.60,    top pass,
+                              chains per domain, supply on M1, M2, M5, M8,       slice fail
+                              M9); slice utilization 57.2% against 54%
+============================  =================================================  =========
 
 The scan check first failed on the top, because the rebuilt ``pt_clk`` tree
 has two inverters on the way to the east strip and the check took any
