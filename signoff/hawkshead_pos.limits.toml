@@ -102,3 +102,9 @@ min    = 1000
 [[goal]]
 figure = "bench_first_dispatch_cycles"
 max    = 10
+
+# outline at RTL freeze: four slices at 54% utilization, the 12 um channels
+# and the north, south and side bands of the floorplan
+[[goal]]
+figure = "die_area_um2"
+max    = 117000

@@ -28,3 +28,9 @@ name           = "*"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.300]
+
+# outline at RTL freeze: the routed slice at the 54% utilization of the
+# specification, with its rows and tracks rounded up
+[[goal]]
+figure = "die_area_um2"
+max    = 17200

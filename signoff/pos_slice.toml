@@ -111,11 +111,3 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in", "scan_out"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and the chain is stitched by location after global placement"
-
-# ----------------------------------------------------------------------------
-# Outline at RTL freeze
-# ----------------------------------------------------------------------------
-
-[[goal]]
-figure = "die_area_um2"
-max    = 16200
