@@ -28,8 +28,12 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIBS)
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# The outline is derived from the netlist in the floorplan hook.
+# The outline is derived from the netlist in the floorplan hook. The
+# routed slice of run r14 held 9.4% more standard-cell area than its
+# netlist (setup repair, hold cells, tree and port buffers), and the
+# target holds for the routed slice.
 export CORE_UTILIZATION   = 54
+export LAYOUT_GROWTH      = 0.094
 export CORE_ASPECT_RATIO  = 2
 export CORE_MARGIN        = 1.08
 export PRE_FLOORPLAN_TCL  = $(LEVEL_DIR)/outline.tcl
@@ -56,9 +60,12 @@ export HOLD_BUFFER_DENSITY  = 0.5
 export TAPCELL_TCL  = $(FLOW_DIR)/scripts/taps.tcl
 export TAP_DISTANCE = 25
 
-# Power grid: M1 and M2 rails, M5 straps as the supply pins
+# Power grid: M1 and M2 rails, M5 straps as the supply pins. The top's IR
+# analysis draws the slice's current where its straps meet the top's via
+# stacks, so the straps are 0.312 um wide, which takes three columns of
+# cuts and has a third of the resistance of the 0.12 um straps (run r15).
 export PDN_TCL       = $(LEVEL_DIR)/pdn.tcl
-export STRAP_WIDTH   = 0.12
+export STRAP_WIDTH   = 0.312
 export STRAP_SPACING = 0.072
 export STRAP_PITCH   = 4.32
 export STRAP_OFFSET  = 1.08

@@ -39,6 +39,9 @@ foreach inst [$block getInsts] {
 # Core size at the target utilization
 # ----------------------------------------------------------------------------
 
+# The layout adds repair, hold, tree and port cells to the netlist's area.
+# The target holds for the routed slice, so the outline is sized for them.
+set cell_area   [expr {$cell_area * (1.0 + $::env(LAYOUT_GROWTH))}]
 set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
 set aspect      $::env(CORE_ASPECT_RATIO)
 set margin      $::env(CORE_MARGIN)
@@ -58,8 +61,8 @@ for { set pass 0 } { $pass < 2 } { incr pass } {
 
 # Die edges on 0.432 um in x and 2.16 um in y, so that the partition sits on
 # sites, rows and the M4 and M5 tracks of the top wherever it is placed there.
-set die_w [expr {round(($core_w + 2 * $margin) / 0.432) * 0.432}]
-set die_h [expr {round(($core_h + 2 * $margin) / 2.16) * 2.16}]
+set die_w [expr {ceil(($core_w + 2 * $margin) / 0.432) * 0.432}]
+set die_h [expr {ceil(($core_h + 2 * $margin) / 2.16) * 2.16}]
 set core_w [expr {$die_w - 2 * $margin}]
 set core_h [expr {$die_h - 2 * $margin}]
 
@@ -68,7 +71,7 @@ set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
   [expr {$die_w - $margin}] [expr {$die_h - $margin}]]
 unset ::env(CORE_UTILIZATION)
 
-puts [format "Outline: cells %.1f um2 (%d flops as scan twins), macros %.1f um2, taps %.1f um2" \
+puts [format "Outline: cells %.1f um2 with layout growth (%d flops as scan twins), macros %.1f um2, taps %.1f um2" \
   $cell_area $flops $macro_area $tap_total]
 puts [format "Outline: die %.3f x %.3f um, core %.3f x %.3f um, utilization %.1f%%" \
   $die_w $die_h $core_w $core_h \
