@@ -236,8 +236,9 @@ signoff-design: $(foreach level,$(LEVELS),signoff-design-$(level))
 signoff-bench:  $(foreach level,$(LEVELS),signoff-bench-$(level))
 
 # Supply bumps of the top, the IR check's feed points
-signoff/hawkshead_pos.bumps.toml: $(call layout_results,hawkshead_pos)/6_final.def scripts/bump_plan.py
-	python3 scripts/bump_plan.py $< $@
+signoff/hawkshead_pos.bumps.toml: $(call layout_results,hawkshead_pos)/6_final.def build/pos_slice/abstract/pos_slice.lef \
+    scripts/bump_plan.py
+	python3 scripts/bump_plan.py $< build/pos_slice/abstract/pos_slice.lef $@
 
 bumps: signoff/hawkshead_pos.bumps.toml
 signoff-hawkshead_pos: signoff/hawkshead_pos.bumps.toml

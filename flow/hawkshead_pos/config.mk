@@ -31,7 +31,7 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIBS) $(SLICE_ABSTRACT_DI
 # south band of 2.16 um, so every slice lands on the top's sites, rows and
 # M5 tracks. The channel is the widest such value under the 12 um limit.
 export CORE_MARGIN        = 1.08
-export NORTH_BAND         = 60.48
+export NORTH_BAND         = 59.40
 export SOUTH_BAND         = 22.68
 export SIDE_STRIP         = 11.88
 export SLICE_CHANNEL      = 11.664

@@ -22,12 +22,34 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # or denser M8 would take M6 tracks under its via stacks.
 define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
 
+# The IR analysis draws each slice's current at the middle of its supply
+# pins, on the slice's centre line. One VDD and one VSS strap of M8 lie
+# either side of that line, so that the M5 pieces from there to the nearest
+# stack are as short on both rails (run r15). Offsets count from the core's
+# edge to a strap's centre.
+set block     [ord::get_db_block]
+set dbu       [$block getDbUnitsPerMicron]
+set core_ly   [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+set slice_box ""
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq "pos_slice" } {
+    set slice_box [$inst getBBox]
+    break
+  }
+}
+if { $slice_box eq "" } {
+  utl::error FLW 940 "Power grid: no pos_slice instance placed"
+}
+set slice_mid_y   [expr {([$slice_box yMin] + [$slice_box yMax]) / 2.0 / $dbu}]
+set mesh_y_offset [expr {fmod($slice_mid_y - ($::env(MESH_WIDTH) + $::env(MESH_SPACING)) / 2.0 \
+  - $core_ly, $::env(MESH_PITCH))}]
+
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width $::env(STRAP_WIDTH) -spacing $::env(STRAP_SPACING) \
   -pitch $::env(STRAP_PITCH) -offset $::env(STRAP_OFFSET)
 add_pdn_stripe -grid core -layer M8 -width $::env(MESH_WIDTH) -spacing $::env(MESH_SPACING) \
-  -pitch $::env(MESH_PITCH) -offset $::env(MESH_OFFSET)
+  -pitch $::env(MESH_PITCH) -offset $mesh_y_offset
 add_pdn_stripe -grid core -layer M9 -width $::env(BUMP_STRAP_WIDTH) -spacing $::env(MESH_SPACING) \
   -pitch $::env(BUMP_STRAP_PITCH) -offset $::env(MESH_OFFSET)
 

@@ -62,10 +62,10 @@ export TAP_DISTANCE = 25
 
 # Power grid: M1 and M2 rails, M5 straps as the supply pins. The top's IR
 # analysis draws the slice's current where its straps meet the top's via
-# stacks, so the straps are 0.312 um wide, which takes three columns of
-# cuts and has a third of the resistance of the 0.12 um straps (run r15).
+# stacks, so the straps are 0.408 um wide, which takes four columns of
+# cuts and has under a third of the resistance of 0.12 um straps (run r15).
 export PDN_TCL       = $(LEVEL_DIR)/pdn.tcl
-export STRAP_WIDTH   = 0.312
+export STRAP_WIDTH   = 0.408
 export STRAP_SPACING = 0.072
 export STRAP_PITCH   = 4.32
 export STRAP_OFFSET  = 1.08
