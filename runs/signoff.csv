@@ -18,9 +18,9 @@ hawkshead_pos,wire_length_um,1.08989e+06
 pos_slice,bench_cycles,12599
 pos_slice,bench_first_dispatch_cycles,8
 pos_slice,bench_requests_per_kcycle,1000
-pos_slice,cell_area_um2,5124.72
-pos_slice,core_area_um2,15609.2
-pos_slice,die_area_um2,16186.8
+pos_slice,cell_area_um2,4995.22
+pos_slice,core_area_um2,16460.2
+pos_slice,die_area_um2,17052.8
 pos_slice,excepted_endpoints,0
 pos_slice,exceptions,4
 pos_slice,hold_slack_ns,0.006486
