@@ -37,7 +37,9 @@ The findings are listed below.
        the queued links and takes the successor from them, and an entry is
        not reused while a link to it is queued.
      - Pipeline model. ``+test=ordering`` with the old tail's completion
-       swept over cycles 0 to 4 after the hit.
+       swept over cycles 0 to 4 after the hit, and with the old tail last in
+       a train of four completions, so that its row waits in the retire
+       while the link lands (run r13).
    * - DR-2
      - A lookup took a read and a write of the table and a retire took two
        more, so at 0.25 requests per slice per cycle the table was busy in
@@ -205,9 +207,11 @@ The findings are listed below.
        to another slice could be dispatched first.
      - Medium
      - A request takes its epoch at its ingress handshake.
-     - ``+test=barrier`` with requests held at their ingress ports when the
-       barrier is written, once by a full tracker and once by a full write
-       buffer.
+     - ``+test=barrier`` with two older requests held by a full slice when
+       the barrier is written, one in the crossbar register and one at its
+       ingress port, once by a full tracker and once by a full write buffer.
+       The second is a read of a line held at the memory, so younger
+       requests that pass it are seen for 100 cycles or more (run r13).
 
 2 Model counterexamples
 =======================

@@ -328,6 +328,16 @@ Bits     Field           Content
 No two requests at the memory controller carry the same ID on the same
 channel.
 
+Each port numbers its 64 read-return lines as a ring. The first read
+accepted on a port after a core reset takes line 0, and each later read of
+that port takes the next line in the order of the AR handshakes, with line 0
+following line 63. Illegal reads take a line too (section 3.5). A read can
+be accepted while the read 64 before it still holds its line, and it then
+waits in its ingress port until the line is given back. The port and
+return line of a memory read therefore name the ingress read that it serves,
+and a verifier can tell apart two reads of one line from one port by them.
+The tracker index follows no order that the ports can rely on.
+
 4.4 Responses from the memory controller
 ----------------------------------------
 
@@ -401,7 +411,10 @@ below gives the outcome wherever two requests can meet.
        strobes.
    * - Requests to different lines
      - The order at the memory controller is free, apart from a barrier
-       (section 5.3). The responses on each port keep AR order and AW order.
+       (section 5.3). This holds within a slice and between slices, on AR
+       and on AW alike, and no bound is given on how long one such request
+       waits behind others. The responses on each port keep AR order and AW
+       order.
    * - Responses of reads and writes on one port
      - The R order and the B order of a port are independent of each
        other.
@@ -639,7 +652,8 @@ provided the core is out of reset.
 From the first rising edge of ``pt_clk`` after ``pt_rst_n`` falls,
 ``pt_dout`` is 0. After ``pt_rst_n`` rises, ``pt_dout`` is 0 or carries
 ``pt_din`` as in section 2.5, and from the fourth rising edge after the rise
-it carries ``pt_din`` as in section 2.5. The other domains are not affected.
+it carries ``pt_din`` as in section 2.5. Which of the two it shows before
+that edge is free. The other domains are not affected.
 
 7.5 Resets together
 -------------------
@@ -758,7 +772,10 @@ ready. A valid once raised is held with its payload until the transfer.
 ``req_ready`` is high only when the slice can take one more request of either
 kind, which is a free tracker entry and a free buffer line after allowing for
 the requests already in its input path. The top therefore forwards a request
-only when the slice has room for it.
+only when the slice has room for it. ``req_ready`` may also be low while the
+slice has room, for example in the cycle after an accept, so the rate at
+which a slice takes requests is free. The block as a whole must still meet
+the rate of section 8.
 
 The beats on ``wdata_`` of each port come in the order of that port's writes
 accepted by the slice, and never before the slice has accepted the write's

@@ -841,7 +841,11 @@ interface by another author than the RTL, and the slices are tested where
 they stand. Its runs are listed in the Hawkshead-PoS design review with the
 findings that they cover. The workload run measures ``requests_per_kcycle``
 as the interface defines it and gives the activity for power. A directed run
-on an idle block measures ``first_dispatch_cycles``.
+on an idle block measures ``first_dispatch_cycles``. Both runs fail when
+their figure misses its goal. Faults that the bench once missed, or caught
+in one case only, are kept as patches in tests/cases/ (``bench_*.patch``).
+``make test-bench`` applies each to a copy of the RTL and requires its run
+to fail in every case written for it.
 
 14.3 Own checks
 ---------------

@@ -77,3 +77,60 @@ bench: $(BENCH_DIR)/verilator/V$(BENCH_TOP)
 
 bench-4state:
 	$(call bench_loop,$(call four_state_command,$(BENCH_TOP),$(BENCH_RTL) $(BENCH_TB),$(BENCH_INC),$(BENCH_DIR)/four_state/cache),$(BENCH_DIR)/four_state/runs)
+
+# ----------------------------------------------------------------------------
+# Faults the bench must catch
+# ----------------------------------------------------------------------------
+
+# Each fault is a patch on one RTL file, applied to a copy. The run of the
+# list that starts with the named test must fail on the copy, with an error
+# inside each named case of its log.
+BENCH_FAULTS    := retire_late_link epoch_at_crossbar ready_queue_data_ok
+BENCH_FAULT_DIR := $(BENCH_DIR)/faults
+
+retire_late_link_FILE     := rtl/slice/retire.sv
+retire_late_link_TEST     := ordering
+retire_late_link_CASES    := late link behind a completion train
+epoch_at_crossbar_FILE    := rtl/top/ingress_port.sv
+epoch_at_crossbar_TEST    := barrier
+epoch_at_crossbar_CASES   := DR-17 with the tracker full|DR-17 with the write buffer full
+ready_queue_data_ok_FILE  := rtl/slice/ready_queue.sv
+ready_queue_data_ok_TEST  := ordering
+ready_queue_data_ok_CASES := late writes at the head of their beat queue
+
+# $(call bench_fault,NAME)
+define bench_fault
+	@mkdir -p $(BENCH_FAULT_DIR)/$(1)/rtl
+	@patch -s -o $(BENCH_FAULT_DIR)/$(1)/rtl/$(notdir $($(1)_FILE)) $($(1)_FILE) tests/cases/bench_$(1).patch
+	@verilator $(BENCH_VERILATOR_FLAGS) -Mdir $(BENCH_FAULT_DIR)/$(1)/obj \
+	  $(patsubst $($(1)_FILE),$(BENCH_FAULT_DIR)/$(1)/rtl/$(notdir $($(1)_FILE)),$(BENCH_RTL)) $(BENCH_TB) \
+	  > $(BENCH_FAULT_DIR)/$(1)/build.log 2>&1 \
+	  || { grep -A3 '%Error' $(BENCH_FAULT_DIR)/$(1)/build.log | head -20; exit 1; }
+	@log=$(BENCH_FAULT_DIR)/$(1)/run.log; \
+	args=$$(grep -m1 '^+test=$($(1)_TEST)\( \|$$\)' $(BENCH_RUNS)); \
+	$(BENCH_FAULT_DIR)/$(1)/obj/V$(BENCH_TOP) +verilator+rand+reset+2 +verilator+seed+1 \
+	  $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1 || true; \
+	if ! grep -q 'BENCH FAIL' $$log; then \
+	  echo "bench fault $(1): $$args passed, but must fail"; exit 1; \
+	fi; \
+	IFS='|' read -ra cases <<< '$($(1)_CASES)'; \
+	for name in "$${cases[@]}"; do \
+	  if ! awk -v name="case $$name" '/^case / { inside = index($$0, name) == 1 } \
+	                                  inside && /^ERROR/ { found = 1 } END { exit !found }' $$log; then \
+	    echo "bench fault $(1): no error in case $$name, see $$log"; exit 1; \
+	  fi; \
+	  echo "bench fault $(1): $$args failed in case $$name"; \
+	done
+endef
+
+define bench_fault_target
+test-bench-$(1):
+	$$(call bench_fault,$(1))
+endef
+
+$(foreach fault,$(BENCH_FAULTS),$(eval $(call bench_fault_target,$(fault))))
+
+test-bench: $(addprefix test-bench-,$(BENCH_FAULTS))
+	@echo "bench faults: $(words $(BENCH_FAULTS)) caught, 0 missed"
+
+.PHONY: test-bench $(addprefix test-bench-,$(BENCH_FAULTS))

@@ -50,6 +50,7 @@ package hawkshead_tb_pkg;
 
   // resources per port and per slice
   localparam int SEQUENCE_SLOTS = 64;
+  localparam int RETURN_LINES   = 64;
   localparam int BUFFER_LINES   = 64;
 
   // ==========================================================================

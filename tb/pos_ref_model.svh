@@ -285,13 +285,36 @@ class pos_ref_model;
     line = addr[ADDR_W-1:6];
     check_memory_burst("read", id, addr, len, size, burst);
     claim_line(line, id, "read");
-    fifo = read_fifo(int'(id[6]), line);
-    if (fifo.items.size() == 0) begin
-      fail($sformatf("memory read ID %04h line %09h matches no ingress read of port %0d",
-                     id, line, id[6]));
+
+    // The read is the oldest legal one of its port not yet dispatched that
+    // takes the return line named in the ID. A younger read that takes the
+    // same return line may already wait at the ingress for it to come free.
+    req = null;
+    for (int index = 0; index < expect_r[id[6]].size() && req == null; index++) begin
+      pos_request waiting;
+      waiting = expect_r[id[6]][index];
+      if (waiting.legal && !waiting.dispatched && waiting.read_number % RETURN_LINES == id[5:0])
+        req = waiting;
+    end
+    if (req == null) begin
+      fail($sformatf("memory read ID %04h line %09h names return line %0d of port %0d, which no waiting read takes",
+                     id, line, id[5:0], id[6]));
       return;
     end
-    req = fifo.items.pop_front();
+    if (req.line != line) begin
+      fail($sformatf("memory read ID %04h line %09h names return line %0d of port %0d, which %s takes",
+                     id, line, id[5:0], id[6], req.describe()));
+      return;
+    end
+    fifo = read_fifo(int'(id[6]), line);
+    if (fifo.items[0] != req)
+      fail($sformatf("memory read ID %04h for %s while the older %s of its port and line waits",
+                     id, req.describe(), fifo.items[0].describe()));
+    foreach (fifo.items[index])
+      if (fifo.items[index] == req) begin
+        fifo.items.delete(index);
+        break;
+      end
     undispatched--;
     req.dispatched = 1'b1;
     req.dispatch_time = now;

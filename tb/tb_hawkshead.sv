@@ -488,12 +488,11 @@ module tb_hawkshead;
   endfunction
 
   // The second request of a line may reach the memory controller only after
-  // the first has completed there. Reads of one port take read-return lines
-  // in AR order, so for two such reads the return lines in their memory IDs
-  // also tell which of the two was dispatched first.
+  // the first has completed there. The model names each memory read by the
+  // read-return line in its ID, so the two are told apart even when they are
+  // reads of one port.
   function automatic void expect_line_order(string name, pos_request first,
                                             pos_request second);
-    logic [5:0] step;
     if (!first.dispatched || !second.dispatched || !first.memory_returned) begin
       model.fail($sformatf("%s: not both dispatched: %s; then %s", name, dispatch_trace(first),
                            dispatch_trace(second)));
@@ -502,12 +501,6 @@ module tb_hawkshead;
     if (second.dispatch_cycle <= first.return_cycle)
       model.fail($sformatf("%s: dispatched before the older request completed: %s; then %s",
                            name, dispatch_trace(first), dispatch_trace(second)));
-    if (first.write || second.write || first.port != second.port)
-      return;
-    step = second.memory_id[5:0] - first.memory_id[5:0];
-    if (step != 6'(second.read_number - first.read_number))
-      model.fail($sformatf("%s: reads of port %0d dispatched out of AR order: %s; then %s",
-                           name, first.port, dispatch_trace(first), dispatch_trace(second)));
   endfunction
 
   // every request of the first list dispatched before any of the second
@@ -833,6 +826,108 @@ module tb_hawkshead;
     end
   endtask
 
+  // The retire reads a tracker row and takes the line's count from the table
+  // a cycle or more later, and meanwhile a hit can link a new request behind
+  // that row. A lone completion leaves the count stage free, so the row
+  // moves on at once and the late link is seen there. Here four reads or
+  // four writes of one slice complete back to back, so that the follower's
+  // lookup delays the count stage and the old tail's row waits in the row
+  // stage while its link lands. The follower to the old tail's line is
+  // offered one cycle later in each round, from well before to well after
+  // the tail completes.
+  localparam int TRAIN_LENGTH = 4;
+
+  task automatic late_link_sweep(int slice, bit train_write, bit follower_write);
+    $display("case late link behind a completion train from cycle %0d, slice %0d", cycle, slice);
+    for (int offset = 0; offset <= 16; offset++) begin
+      logic [LINE_W-1:0] lines [$];
+      pos_request        train [$];
+      pos_request        follower;
+      int                first_set;
+      first_set = $urandom_range(31);
+      for (int index = 0; index < TRAIN_LENGTH; index++)
+        lines.push_back(line_in(slice, (first_set + 8 * index) % 32));
+      wait_idle();
+      hold_r = 1'b1;
+      hold_b = 1'b1;
+      foreach (lines[index]) begin
+        train.push_back(train_write ? make_write(index % 2, line_addr(lines[index]))
+                                    : make_read(index % 2, line_addr(lines[index])));
+        send(train[index]);
+      end
+      foreach (train[index])
+        wait_until_dispatched(train[index]);
+      wait_cycles(MEM_LATENCY + 4);
+
+      // the last request of the train is the old tail
+      follower = follower_write ? make_write(1, line_addr(lines[TRAIN_LENGTH - 1]))
+                                : make_read(1, line_addr(lines[TRAIN_LENGTH - 1]));
+      follower.not_before = cycle + 1 + longint'(offset);
+      send(follower);
+      hold_r = 1'b0;
+      hold_b = 1'b0;
+      wait_until_dispatched(follower, 400);
+      wait_idle();
+      expect_line_order($sformatf("late link, follower at %0d", offset),
+                        train[TRAIN_LENGTH - 1], follower);
+    end
+  endtask
+
+  // A write without data waits at the head of its port's beat queue, with
+  // the last beat written from that same port by the write ahead of it in
+  // its line. Reads held at the memory take one more tracker entry in each
+  // round, so the late writes walk up the tracker entries of the slice.
+  localparam int HELD_READS = 125;
+
+  task automatic late_data_every_entry(int slice, ref bit [TRACKER_FILL-1:0] reached);
+    int         used [32];
+    pos_request held [$];
+    foreach (used[set])
+      used[set] = 0;
+    wait_idle();
+    $display("case late writes at the head of their beat queue from cycle %0d, slice %0d", cycle,
+             slice);
+    hold_r = 1'b1;
+    for (int round = 0; round < TRACKER_FILL; round++) begin
+      pos_request leader;
+      pos_request late;
+      int         port;
+      int         set;
+      port = round % 2;
+
+      // one line in the set with the most free ways
+      set = 0;
+      foreach (used[index])
+        if (used[index] < used[set])
+          set = index;
+      leader = make_write(port, line_addr(line_in(slice, set)));
+      late   = make_write(port, line_addr(leader.line), 1, 5, BURST_INCR, round % 3 == 0);
+      late.w_hold = 1'b1;
+      send(leader);
+      send(late);
+      wait_until_accepted(late, 400);
+
+      // taken while the two writes hold theirs, so the next round moves up
+      if (held.size() < HELD_READS) begin
+        set = round % 32;
+        while (used[set] == 4)
+          set = (set + 1) % 32;
+        used[set]++;
+        held.push_back(make_read(held.size() % 2, line_addr(line_in(slice, set))));
+        send(held[held.size() - 1]);
+      end
+      wait_until_retired(leader);
+      wait_cycles(8);
+      if (late.dispatched)
+        model.fail($sformatf("%s reached memory before its data", late.describe()));
+      late.w_hold = 1'b0;
+      wait_until_retired(late);
+      reached[late.memory_id[13:7]] = 1'b1;
+    end
+    hold_r = 1'b0;
+    wait_idle();
+  endtask
+
   // Four ways of one set are held at the memory by a read and three writes.
   // Reads to four more lines of the set fill the park queue, and a read to
   // another set of the slice must wait for the lookups. Releasing the held
@@ -951,94 +1046,113 @@ module tb_hawkshead;
 
   // Requests accepted before a barrier but held at the ingress because
   // their slice is full belong to the older epoch, so younger requests to
-  // other slices wait for them. Either the tracker is filled by reads to 128
-  // lines, one for each way of the table, or every buffer line by writes
-  // behind four held reads. The last older requests go to new lines, so
-  // only a full slice keeps them from the memory controller.
+  // other slices wait for them. The slice is full either by reads to 127
+  // lines and one held write, one line for each way of the table, or by
+  // writes behind four held writes in every buffer line. Two older requests
+  // then wait for the slice: the first in the crossbar register and the
+  // second at its ingress port. The second is a read of a pinned line, whose
+  // request at the memory is held apart from the ones that fill the slice.
+  // Once the slice has room again, the second read still waits for the pin,
+  // so younger requests that got past it show up for the whole wait.
+  localparam int PIN_WAIT = 100;
+
   task automatic barrier_behind_full_slice(bit tracker_full);
     logic [LINE_W-1:0] lines [$];
+    logic [LINE_W-1:0] pin_line;
+    pos_request        pin;
     pos_request        older [$];
     pos_request        younger [$];
-    pos_request        free_line [$];
+    pos_request        filled [$];
+    pos_request        first;
+    pos_request        second;
     string             full_part;
     int                slice;
-    slice = $urandom_range(3);
+    int                pin_set;
+    slice   = $urandom_range(3);
+    pin_set = $urandom_range(31);
     wait_idle();
     full_part = tracker_full ? "tracker" : "write buffer";
     $display("case DR-17 with the %s full from cycle %0d, slice %0d", full_part, cycle, slice);
-    hold_r = 1'b1;
+
+    // the pin is held by the other kind of response than the requests that fill the slice
+    pin_line = line_in(slice, pin_set);
+    hold_r   = 1'b1;
+    hold_b   = 1'b1;
+    pin = tracker_full ? make_write(0, line_addr(pin_line)) : make_read(0, line_addr(pin_line));
+    send(pin);
+    wait_until_dispatched(pin);
+    older.push_back(pin);
     if (tracker_full) begin
       for (int set = 0; set < 32; set++) begin
         logic [LINE_W-1:0] set_lines [$];
-        lines_in_set(slice, set, 4, set_lines);
+        lines_in_set(slice, set, (set == pin_set) ? 3 : 4, set_lines);
         lines = {lines, set_lines};
       end
-      for (int index = 0; index < TRACKER_FILL; index++) begin
-        older.push_back(make_read(index % 2, line_addr(lines[index])));
-        send(older[index]);
-      end
-      free_line.push_back(make_write(0, line_addr(line_in(slice, $urandom_range(31)))));
+      foreach (lines[index])
+        filled.push_back(make_read(index % 2, line_addr(lines[index])));
     end else begin
-      int first_set;
-      first_set = $urandom_range(31);
       for (int index = 0; index < 4; index++) begin
-        lines.push_back(line_in(slice, (first_set + 8 * index) % 32));
-        older.push_back(make_read(index % 2, line_addr(lines[index])));
-        send(older[index]);
+        lines.push_back(line_in(slice, (pin_set + 1 + 8 * index) % 32));
+        filled.push_back(make_write(index % 2, line_addr(lines[index])));
       end
-      foreach (older[index])
-        wait_until_dispatched(older[index]);
-      for (int index = 0; index < BUFFER_LINES; index++) begin
-        older.push_back(make_write(index % 2, line_addr(lines[index % 4])));
-        send(older[4 + index]);
-      end
-      for (int port = 0; port < 2; port++)
-        free_line.push_back(make_write(port, line_addr(line_in(slice, (first_set + 4) % 32))));
+      for (int index = 0; index < BUFFER_LINES; index++)
+        filled.push_back(make_write(index % 2, line_addr(lines[index % 4])));
     end
-    foreach (older[index])
-      wait_until_accepted(older[index], 1000);
+    foreach (filled[index]) begin
+      send(filled[index]);
+      older.push_back(filled[index]);
+    end
+    foreach (filled[index])
+      wait_until_accepted(filled[index], 1000);
     wait_cycles(20);
-    if (tracker_full) begin
-      int at_memory;
-      at_memory = 0;
-      foreach (older[index])
-        at_memory += older[index].dispatched;
-      $display("DR-17: %0d of %0d reads at the memory", at_memory, older.size());
-    end
-    foreach (free_line[index]) begin
-      send(free_line[index]);
-      older.push_back(free_line[index]);
-    end
-    foreach (free_line[index])
-      wait_until_accepted(free_line[index], 1000);
+
+    first  = make_write(0, line_addr(line_in(slice, (pin_set + 4) % 32)));
+    second = make_read(1, line_addr(pin_line));
+    send(first);
+    wait_until_accepted(first, 1000);
+    wait_cycles(10);
+    send(second);
+    wait_until_accepted(second, 1000);
     wait_cycles(20);
+    older.push_back(first);
+    older.push_back(second);
+    if (first.dispatched || second.dispatched)
+      model.fail($sformatf("DR-17: request found no full %s: %s; %s", full_part,
+                           dispatch_trace(first), dispatch_trace(second)));
 
     // the barrier, then younger requests to the other slices
     expect_write_ok(REG_BARRIER, 32'h1, "BARRIER");
     for (int step = 1; step <= 2; step++) begin
       int other;
       other = (slice + step) % 4;
-      if (tracker_full) begin
-        younger.push_back(make_write(1, line_addr(line_in(other, $urandom_range(31)))));
-      end else begin
-        for (int port = 0; port < 2; port++)
-          younger.push_back(make_read(port, line_addr(line_in(other, $urandom_range(31)))));
-      end
+      younger.push_back(make_write(1, line_addr(line_in(other, $urandom_range(31)))));
+      if (!tracker_full)
+        younger.push_back(make_read(0, line_addr(line_in(other, $urandom_range(31)))));
     end
     foreach (younger[index])
       send(younger[index]);
     foreach (younger[index])
       wait_until_accepted(younger[index], 1000);
     wait_cycles(40);
+
+    // room in the slice again, while the pin holds the second request
+    if (tracker_full)
+      hold_r = 1'b0;
+    else
+      hold_b = 1'b0;
+    foreach (older[index])
+      if (older[index] != second)
+        wait_until_dispatched(older[index]);
+    wait_cycles(PIN_WAIT);
+    if (second.dispatched)
+      model.fail($sformatf("DR-17: dispatched while its line was held: %s",
+                           dispatch_trace(second)));
     foreach (younger[index])
       if (younger[index].dispatched)
-        model.fail($sformatf("DR-17: dispatched while older requests wait for a full slice: %s",
-                             dispatch_trace(younger[index])));
-    foreach (free_line[index])
-      if (free_line[index].dispatched)
-        model.fail($sformatf("DR-17: request found no full slice: %s",
-                             dispatch_trace(free_line[index])));
+        model.fail($sformatf("DR-17 with the %s full: dispatched while an older request waits for its line: %s; older %s",
+                             full_part, dispatch_trace(younger[index]), dispatch_trace(second)));
     hold_r = 1'b0;
+    hold_b = 1'b0;
     wait_idle();
     expect_all_before($sformatf("DR-17 with the %s full, barrier passed", full_part), older,
                       younger);
@@ -1057,6 +1171,8 @@ module tb_hawkshead;
   // requests are offered back to back to fill the block's queues first.
   localparam int HEAD_START       = 64;
   localparam int OCCUPANCY_GROWTH = 16;
+  localparam int RATE_GOAL        = 1000;
+  localparam int DISPATCH_GOAL    = 10;
 
   task automatic run_workload();
     longint unsigned start;
@@ -1105,6 +1221,9 @@ module tb_hawkshead;
     if (end_inside > base_inside + OCCUPANCY_GROWTH)
       model.fail($sformatf("requests inside the block grew from %0d to %0d over the window",
                            base_inside, end_inside));
+    if (rate < RATE_GOAL)
+      model.fail($sformatf("%0d line transfers per 1000 cycles, below the goal of %0d", rate,
+                           RATE_GOAL));
     wait_idle();
   endtask
 
@@ -1140,6 +1259,9 @@ module tb_hawkshead;
     end
     wait_idle();
     $display("FIGURE first_dispatch_cycles %0d", worst);
+    if (worst > DISPATCH_GOAL)
+      model.fail($sformatf("first dispatch took %0d cycles, above the goal of %0d", worst,
+                           DISPATCH_GOAL));
   endtask
 
   // same-line order, the link race, a full set, half lines and completions
@@ -1168,6 +1290,33 @@ module tb_hawkshead;
       second = make_read(1 - round % 2, line_addr(line));
       send(second);
       send(make_write(round % 2, line_addr(line)));
+      wait_idle();
+    end
+
+    // One ID on every request of both ports. The first read of each port
+    // waits behind a held write of its line, so that the later reads and
+    // writes to other lines finish first at the memory.
+    begin
+      logic [ID_W-1:0]   shared_id;
+      logic [LINE_W-1:0] lines [6];
+      pos_request        sent [$];
+      shared_id = 12'($urandom_range(4095));
+      foreach (lines[index])
+        lines[index] = random_line();
+      hold_b = 1'b1;
+      for (int port = 0; port < 2; port++) begin
+        sent.push_back(make_write(port, line_addr(lines[port])));
+        sent.push_back(make_read(port, line_addr(lines[port])));
+      end
+      for (int index = 0; index < 12; index++)
+        sent.push_back((index % 3 == 2) ? make_write(index % 2, line_addr(lines[2 + index % 4]))
+                                        : make_read(index % 2, line_addr(lines[2 + index % 4])));
+      foreach (sent[index]) begin
+        sent[index].id = shared_id;
+        send(sent[index]);
+      end
+      wait_cycles(MEM_LATENCY + 40);
+      hold_b = 1'b0;
       wait_idle();
     end
 
@@ -1215,6 +1364,11 @@ module tb_hawkshead;
         wait_idle();
       end
     end
+
+    // the old tail's row read before its link lands
+    for (int slice = 0; slice < 4; slice++)
+      for (int kind = 0; kind < 2; kind++)
+        late_link_sweep(slice, kind, kind ^ (slice % 2));
 
     // second followers behind a completing read, and new requests to a
     // line whose table clear is in flight
@@ -1479,6 +1633,15 @@ module tb_hawkshead;
       expect_write_ok(REG_ERROR, 32'h1, "ERROR");
       model.clear_errors(1'b1, 1'b0);
       $display("late writes behind a hit reached %0d of %0d tracker entries of slice %0d",
+               $countones(reached), TRACKER_FILL, slice);
+    end
+
+    // late writes at the head of their beat queue, on every tracker entry
+    for (int slice = 0; slice < 4; slice++) begin
+      bit [TRACKER_FILL-1:0] reached;
+      reached = '0;
+      late_data_every_entry(slice, reached);
+      $display("late writes at the head of their beat queue reached %0d of %0d tracker entries of slice %0d",
                $countones(reached), TRACKER_FILL, slice);
     end
 
@@ -1919,7 +2082,7 @@ module tb_hawkshead;
     if (!$value$plusargs("bresp_error_pct=%d", bresp_error_pct))
       bresp_error_pct = 0;
     if (!$value$plusargs("watchdog_cycles=%d", watchdog_cycles))
-      watchdog_cycles = (test_name == "ordering") ? 120000 : 60000;
+      watchdog_cycles = (test_name == "ordering") ? 200000 : 60000;
     void'($urandom(seed));
     hold_r = 1'b0;
     hold_b = 1'b0;
