@@ -126,7 +126,7 @@ build/$(1)/flow/inputs_cts.sha: FORCE
 
 build/$(1)/flow/inputs_route.sha: FORCE
 	$$(call content_stamp,$(FLOW_DIR)/$(1)/route.mk $(FLOW_DIR)/scripts/report_stage.tcl \
-	  $(wildcard $(FLOW_DIR)/$(1)/bus_layers.tcl),)
+	  $(FLOW_DIR)/scripts/eco_hold.tcl $(wildcard $(FLOW_DIR)/$(1)/bus_layers.tcl),)
 
 build/$(1)/flow/inputs_final.sha: FORCE
 	$$(call content_stamp,$(FLOW_DIR)/$(1)/route.mk \

@@ -14,6 +14,18 @@ export BUS_PASS_LAYERS              = M6
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # ----------------------------------------------------------------------------
+# ECO on the routed database
+# ----------------------------------------------------------------------------
+
+# The last hold misses, into the read-return SRAMs, show only on extracted
+# wires (run r16), about 5 ps worse than the flow's own extraction read
+# them. Delay cells go in after detailed routing, up to 10 ps by that
+# extraction, which leaves the +5 ps that sign-off keeps at FF.
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/eco_hold.tcl
+export ECO_HOLD_MARGIN       = 10
+export ECO_RCX_RULES         = $(PLATFORM_DIR)/rcx_patterns.rules
+
+# ----------------------------------------------------------------------------
 # Finish
 # ----------------------------------------------------------------------------
 
