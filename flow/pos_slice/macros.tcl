@@ -35,7 +35,59 @@ if { [llength $tables] != 4 || [llength $tracker] != 1 || [llength $banks] != 2 
     found [llength $tables], [llength $tracker] and [llength $banks]"
 }
 
-proc put_macro { inst x y orient } {
+# A supply strap of M5 that covers only part of an SRAM's M4 supply bar end
+# leaves an M4 via pad of a width that the kit's M4.W.3 rule bars. Each SRAM
+# steps away from the core edge it stands at, by 0.216 um, until no bar end
+# lies inside a strap.
+proc bar_ends { master orient } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set width [expr {[$master getWidth] / double($dbu)}]
+  set low  $width
+  set high 0.0
+  foreach mterm [$master getMTerms] {
+    if { [$mterm getSigType] ni {POWER GROUND} } {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set low  [expr {min($low,  [$box xMin] / double($dbu))}]
+        set high [expr {max($high, [$box xMax] / double($dbu))}]
+      }
+    }
+  }
+  if { $orient eq "MY" } {
+    return [list [expr {$width - $high}] [expr {$width - $low}]]
+  }
+  return [list $low $high]
+}
+
+proc inside_strap { x } {
+  global core_lx
+  set width   $::env(STRAP_WIDTH)
+  set spacing $::env(STRAP_SPACING)
+  set pitch   $::env(STRAP_PITCH)
+  set phase [expr {fmod($x - $core_lx - $::env(STRAP_OFFSET) + $width / 2.0 + 10 * $pitch, $pitch)}]
+  set tolerance 0.001
+  if { $phase > $tolerance && $phase < $width - $tolerance } {
+    return 1
+  }
+  set vss [expr {$width + $spacing}]
+  return [expr {$phase > $vss + $tolerance && $phase < $vss + $width - $tolerance}]
+}
+
+proc clear_of_straps { inst x orient direction } {
+  lassign [bar_ends [$inst getMaster] $orient] low high
+  for { set step 0 } { $step < 20 } { incr step } {
+    set trial [expr {$x + $direction * $step * 0.216}]
+    if { ![inside_strap [expr {$trial + $low}]] && ![inside_strap [expr {$trial + $high}]] } {
+      return $trial
+    }
+  }
+  utl::error FLW 902 "Slice macros: no place for [$inst getName] clear of the straps"
+}
+
+proc put_macro { inst x y orient { direction -1 } } {
+  set x [clear_of_straps $inst $x $orient $direction]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
   $inst setPlacementStatus FIRM
   set depth [add_sram_pin_keepout $inst]
@@ -61,7 +113,7 @@ put_macro [lindex $banks 1] [expr {$core_ux - $bank_w}] [expr {$mid_y + $bank_ga
 
 # West edge at mid height, mirrored so that its pins face east.
 set tracker_h [height_of $tracker]
-put_macro $tracker $core_lx [expr {$mid_y - $tracker_h / 2.0}] MY
+put_macro $tracker $core_lx [expr {$mid_y - $tracker_h / 2.0}] MY 1
 
 # ----------------------------------------------------------------------------
 # Match table
@@ -76,5 +128,5 @@ set table_y [expr {$core_uy - $::env(TABLE_EDGE_GAP) - $table_h}]
 foreach pair {0 1} {
   set centre [expr {$core_lx + ($pair + 1) * $core_w / 3.0}]
   put_macro [lindex $tables [expr {2 * $pair}]]     [expr {$centre - $table_w}] $table_y R0
-  put_macro [lindex $tables [expr {2 * $pair + 1}]] $centre $table_y MY
+  put_macro [lindex $tables [expr {2 * $pair + 1}]] $centre $table_y MY 1
 }
