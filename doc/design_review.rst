@@ -12,7 +12,10 @@ Hawkshead-PoS design review
 The plan was reviewed before design work from the requirements and the plan
 alone, by working concrete cases through it. Findings DR-1 to DR-11 came from
 that review, DR-12 to DR-16 from a second review of the plan, and DR-17 was
-found while the specification was written. Each fix is now part of the
+found while the specification was written. DR-18 to DR-20 came from a review
+of three later changes (the slice outline sized for its routed cells, its
+hold margin, and the top's grid and bumps), from the requirements, the plan
+and those changes alone. Each fix is now part of the
 Hawkshead-PoS specification and interface. Runs are named as the testbench
 names them, and a check marked planned does not exist yet.
 
@@ -112,8 +115,9 @@ The findings are listed below.
      - Medium
      - The first floorplan uses 88 x 176 um per slice and a die of 412 x
        258 um. The outline is set again from the first synthesis.
-     - Utilization check of the routed slice: 57.2% against 54%, an open
-       item (run r09). Die-area goals of both levels at RTL freeze.
+     - Utilization check of the routed slice: 57.2% against 54% in run
+       r09, 53.5% since the outline allows for the layout's cells (run
+       r14). Die-area goals of both levels at RTL freeze.
    * - DR-9
      - The SRAM Liberty is typical only. At SS the clock to output is about
        305 ps against the 240 ps planned, and the setup about 70 ps. The
@@ -176,7 +180,8 @@ The findings are listed below.
      - The top's IR analysis loads each slice with its own total power at
        its supply pins, and fails when a partition has no load.
      - Top IR analysis at sign-off with each slice at 37.8 mW: 5.2% (VDD)
-       and 8.7% (VSS) against 2.0%, an open item (run r11).
+       and 8.7% (VSS) against 2.0% in run r11, 1.46% and 1.64% after the
+       grid of DR-18 (run r16).
    * - DR-15
      - A write is answered OKAY on its ingress port, and the memory
        controller later answers SLVERR. The memory B served only as a
@@ -212,6 +217,38 @@ The findings are listed below.
        ingress port, once by a full tracker and once by a full write buffer.
        The second is a read of a line held at the memory, so younger
        requests that pass it are seen for 100 cycles or more (run r13).
+
+   * - DR-18
+     - The sign-off IR analysis draws each slice's 54.6 mA a rail at the
+       middles of its 21 M5 pins, on the slice's centre line. Treating the
+       drop there as an artefact and checking another node would move the
+       measure. With 0.12 um straps the M5 piece to a stack 1.3 um away
+       alone costs 1.8%, so even the stack landings stay over the 2.0%
+       share.
+     - High
+     - The sign-off figure stays the measure. The slice's straps are
+       0.408 um wide (four columns of cuts, under a third of the strap
+       resistance), one VDD and one VSS M8 strap lie either side of the
+       centre line, and the bump array repeats with the slice row at
+       26.136 um with rows on that line.
+     - Design-time estimate 1.45% and 1.64% (run r15). Sign-off ``ir`` of
+       the top (run r16).
+   * - DR-19
+     - With the slice's current drawn along its straps, the strap between
+       two stacks 21.6 um apart drops up to 0.45% at the midpoint on a
+       0.12 um strap, which neither level's share covers.
+     - Medium
+     - At 0.408 um the midpoint drop is about 0.13%. The top's sign-off
+       figure, which draws the whole slice current through the stacks next
+       to the centre line, bounds the distributed case from above.
+     - Run r15 (about 0.6% at the slices with the current along the pins).
+   * - DR-20
+     - The die height of 268.92 um (north band 60.48 um) is half a
+       2.16 um step off the grid that the slices and rows are placed on.
+     - Low
+     - North band 59.40 um, die 432.432 x 267.840 um (115,824 um2,
+       ratio 1.61).
+     - Floorplan check on the routed top (run r16).
 
 2 Model counterexamples
 =======================

@@ -17,7 +17,7 @@ from west to east on its own clock, through two pipeline registers. The
 block's behaviour at its ports is given in the Hawkshead-PoS interface, and
 its internal plan in the Hawkshead-PoS specification.
 
-The planned outline is 412 x 258 um. The block is hardened with
+The outline is 432.432 x 267.840 um (115,824 um2). The block is hardened with
 ``pos_slice`` placed four times inside it (``u_slice0`` to ``u_slice3``).
 
 2 Pin plan
@@ -134,12 +134,15 @@ from its pins. The top's analysis loads each slice with that slice's own
 total power at its supply pins (Hawkshead-PoS specification, section 10.3).
 The SRAM powers are given in the specification, section 8, and the power of
 the logic comes from the power run on the testbench's workload activity. At
-that activity the block draws 204 mW, of which each slice takes 37.8 mW
-(runs r09 and r11). The bump plan of the specification, section 10.2, is an
-assumption of this block: 16 um pads on a 43.2 um array with the rails in a
-checkerboard. A chip whose bump array differs must give the top's IR
+that activity the block draws about 205 mW, of which each slice takes
+37.9 mW (run r16). The bump plan of the specification, section 10.2, is an
+assumption of this block: 16 um pads on a 26.136 um array with the rails in
+a checkerboard and the rows on the slices' centre line, 80 per rail, each
+carrying about 3.6 mA. These points stand for the chip's supply above M9. A
+chip whose supply reaches the block otherwise must give the top's IR
 analysis its own feed points (``scripts/bump_plan.py`` writes them from the
-routed layout).
+routed layout), and its own grid up to those points shares no part of the
+block's 3%.
 
 6 Partition
 ===========

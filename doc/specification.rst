@@ -458,7 +458,11 @@ west and east strips   12 x 176          Pass-through stages 1 and 2
 The layout derives the slice outline from its netlist and the die from the
 slice, the bands and the strips. The first placement gave a slice of
 89.9 x 177.1 um and a die of 420.3 x 262.4 um (ratio 1.60) with channels of
-11.66 um (run record r02).
+11.66 um (run record r02). The outline at closure is a slice of
+92.880 x 183.600 um (17,053 um2) and a die of 432.432 x 267.840 um
+(115,824 um2, ratio 1.61), with a north band of 59.40 um, a south band of
+22.68 um, side strips of 11.88 um and channels of 11.664 um (run r14 and
+section 12.1).
 
 The read-return banks are turned so that their pin edge faces their port's
 logic. The pin plan by edge is given in the Hawkshead-PoS integration notes,
@@ -490,10 +494,13 @@ slices, with repeaters in the three channels. The read data from
 ---------
 
 Every level has M1 and M2 rails under the cell rows and M5 straps at a 4.32 um
-pitch. The slice's supply pins are its M5 straps. The top adds VDD and VSS
-straps on M8 (east to west, 1.6 um wide at a 21.6 um pitch) and M9 (north to
-south, 2.0 um wide at a 10.8 um pitch), which reach the M5 straps of the top
-and of the slices by via stacks through M6 and M7. The stacks keep six rows
+pitch. The slice's supply pins are its M5 straps, 0.408 um wide, and the
+top's own M5 straps are 0.12 um wide. The top adds VDD and VSS straps on M8
+(east to west, 1.6 um wide and 1.0 um apart at a 21.6 um pitch) and M9
+(north to south, 2.0 um wide at a 10.8 um pitch), which reach the M5 straps
+of the top and of the slices by via stacks through M6 and M7. The M8 offset
+is taken from the placed slice row, so that one VDD and one VSS strap lie
+either side of the slices' horizontal centre line, each 1.3 um from it. The stacks keep six rows
 of cuts, so that their M6 pads stay within the kit's largest M6 width of
 0.64 um, and no M6 or M7 strap is used. The top's M5 straps stop one row halo
 (0.54 um) short of the slices, because some slice pins on M5 lie in the
@@ -504,11 +511,14 @@ take M6 tracks under its stacks.
 10.2 Bumps
 ----------
 
-The supply enters through 16 x 16 um bumps on a 43.2 um square array, with
-the rails alternating as on a checkerboard. The rows stand at y = 21.6 um
-and every 43.2 um above, six rows in all, and the columns start at the first
-VDD strap of M9 (x = 6.5 um). Each rail therefore has a bump every 61 um on
-the diagonals, with 30 VDD and 30 VSS bumps. Every bump lies over the M9
+The supply enters through 16 x 16 um bumps on a square array whose pitch is
+a quarter of the slice pitch, 26.136 um, with the rails alternating as on a
+checkerboard. The rows stand on the slices' centre line (y = 115.56 um) and
+every pitch above and below it, and the columns repeat with the slice row,
+so that every slice has the same bumps of each rail over it. Each rail has a
+bump every 37 um on the diagonals, with 80 VDD and 80 VSS bumps, about
+3.6 mA a bump. The bumps stand for the chip's supply above M9, which must
+feed each point at that current. Every bump lies over the M9
 straps of its rail, and the IR analysis takes nine points on each such strap
 under the pad (three across, three along) as its sources. The list is written
 from the routed layout by ``scripts/bump_plan.py``.
@@ -534,11 +544,15 @@ The slice's SRAMs alone are 56 mW of the 72 mW of SRAM power, so leaving them
 out would hide most of the drop. Both analyses take their activity from the
 testbench's workload run.
 
-The sign-off analysis applies each slice's power at one node at the slice's
-centre rather than spread over its M5 straps. That node reads 36.7 mV (VDD)
-and 60.6 mV (VSS) of drop, 5.2% and 8.7%, while the top's own cells read at
-most 21.6 mV and 23.6 mV, 3.1% and 3.4% (run r11). Both are over the 2.0%
-share, and the top's IR drop is an open item.
+The sign-off analysis draws each slice's power at the middle of each of its
+M5 supply pins, all on the slice's centre line, so each strap's 2.6 mA
+reaches the top's grid through the stacks next to that line. The grid above
+is laid out for that case: the M8 pair either side of the line keeps the M5
+piece to a stack at 1.3 um, the 0.408 um straps keep its resistance at
+1.5 ohm and give each stack four columns of cuts, and the bump rows stand on
+the line. With the current drawn along the straps instead, as the slice's
+rails draw it, the slices read about 0.6%, so the sign-off figure bounds the
+real case from above. Run records r15 and r16 give the figures.
 
 11 Budgets
 ==========
@@ -547,14 +561,47 @@ The budgets below share the targets of section 1.2 out between the levels.
 The limits files hold a ceiling of twice each cell estimate. The throughput
 and first-dispatch goals are given in the Hawkshead-PoS interface, section 8.
 
-===============  ======================  ======================
-Item             ``pos_slice``           ``hawkshead_pos``
-===============  ======================  ======================
-Cells            26,000                  17,000
-SRAMs            7                       4
-Static IR drop   1.0% from its pins      2.0% from the bumps
-Utilization      54%                     set by the die
-===============  ======================  ======================
+==================================  ======================  ======================
+Item                                ``pos_slice``           ``hawkshead_pos``
+==================================  ======================  ======================
+Cells, estimate of the requirements  26,000                  17,000
+Cells, synthesized (RTL 1bc76e2)    27,441                  30,296
+Registers, synthesized              8,050                   10,614
+SRAMs                               7                       4
+Static IR drop                      1.0% from its pins      2.0% from the bumps
+Utilization                         54%                     set by the die
+Die area, limit                     17,200 um2              117,000 um2
+==================================  ======================  ======================
+
+The slice synthesizes near its estimate. The top is 1.8 times its estimate,
+because the read-return buffer and the response merge keep the ID and state
+of 64 lines and 64 write slots per port in flops. Its registers by unit are
+1,896 in each read-return buffer, 1,475 in the memory port, 1,153 in the
+pass-through, 945 in each response merge and 858 in each ingress port. In
+the slice the write buffer holds 5,441 of the 8,050 registers, 4,096 of them
+byte strobes.
+
+The layout adds cells to each netlist. The counts of the routed layouts are
+given below by class, as the flow step names them (``scripts/layout_cells.tcl``,
+run r16). Endcaps and taps are the row cells of the kit.
+
+===========================  ===================  ===================
+Class                        ``pos_slice``        ``hawkshead_pos``
+===========================  ===================  ===================
+Synthesized cells            27,024               31,550
+Setup and design repair      2,418                7,816
+Hold                         1,635                5,939
+Port buffers                 716                  3,038
+Clock tree                   520                  517
+Taps and endcaps             2,206                10,800
+===========================  ===================  ===================
+
+The whole block (four slices and the top) holds about 188,000 placed cells
+without fill, or about 162,000 without taps and endcaps, against about
+121,000 in the requirements. The difference is the top's netlist (13,000
+over its estimate), the repair and hold cells (about 28,000) and the port
+buffers (about 6,000). Most of the top's hold cells sit on input-port paths
+(section 12.10).
 
 12 Derivations
 ==============
@@ -587,6 +634,13 @@ The layout sets the outline again from the synthesized netlist, by script.
 The first synthesis gave the slice 4,438 um2 of standard cells (flops counted
 at the area of their scan twins), 3,746 um2 of macros and 114 um2 of taps,
 which at 54% and a height of twice the width gives a core of 87.7 x 175.0 um.
+The routed slice then held 9.4% more standard-cell area than its netlist,
+from setup repair, hold cells, the clock tree and port buffers, and read
+57.2% (run r09, with a hold margin of 15 ps) and 56.2% (5 ps). The outline
+script therefore sizes the core for the netlist's area times 1.094 at 54%:
+4,964 um2 of cells, 3,746 um2 of macros and 117 um2 of taps give a core of
+90.720 x 181.440 um and, with the 1.08 um margin rounded up to the 0.432 and
+2.16 um steps, a slice of 92.880 x 183.600 um. It routes at 53.5% (run r14).
 The figures of each run are in the run records (runs/).
 
 12.2 Die and bands
@@ -769,6 +823,32 @@ one or two buffers. A slice has 813 SRAM input pins (4 x 53, 73 and
 2 x 264). The cell and area budgets count one buffer on each, about 800
 buffers or 60 um2. A second buffer on each would add about 800 cells and
 60 um2 per slice. The halos leave room for up to five buffers on each pin.
+
+12.10 Hold on port paths and margins
+------------------------------------
+
+A port's minimum delay of 0 counts from the mean clock arrival at the
+registers, which the SDC names as one register's clock pin. The hold check
+of an input then sets the early arrival of that pin against the late arrival
+of the capturing register, and the two share no part of the tree for which
+the timer gives credit. At FF the tree's insertion delay is about 200 ps, so
+the 5% OCV alone opens about 20 ps between the two, and a gated register
+behind its own leaf adds up to 15 ps more (run r11: 202 ps early at the
+reference pin against 239 ps late at the register). With the 8-ps hold
+uncertainty and 6 to 7 ps of hold time, an input needs 45 to 60 ps from the
+port to its register, and the port buffer gives 12 to 15 ps. Each input bit
+of the ingress ports, the memory port's R and B channels and the
+pass-through therefore takes one or two delay cells, about 2,950 at the top.
+They would fall with a shorter tree. The top's tree is long because it must
+feed each slice's clock pin ahead of the top's registers by the slice's own
+insertion delay (section 5).
+
+The repairs before routing aim at 5 ps of hold slack. Register paths lost
+under 2 ps from that estimate to the routed sign-off figure, and flat timing
+read the slice's own paths 0.5 ps worse than the slice alone. A few paths
+into the read-return SRAMs came out 10 ps short of their estimate once
+routed, so a last repair on the extracted, routed top aims at 10 ps and
+adds delay cells only (``flow/scripts/eco_hold.tcl``, run r16).
 
 13 Cell list
 ============
