@@ -581,27 +581,30 @@ pass-through, 945 in each response merge and 858 in each ingress port. In
 the slice the write buffer holds 5,441 of the 8,050 registers, 4,096 of them
 byte strobes.
 
-The layout adds cells to each netlist. The counts of the routed layouts are
-given below by class, as the flow step names them (``scripts/layout_cells.tcl``,
-run r16). Endcaps and taps are the row cells of the kit.
+The layout adds cells to each netlist. The counts of the routed layouts of
+the clean ``make signoff`` are given below by class, as the flow step names
+them (``scripts/layout_cells.tcl``, run r17). Endcaps and taps are the row
+cells of the kit. The top's hold cells include the 2,226 of the ECO on its
+routed database.
 
 ===========================  ===================  ===================
 Class                        ``pos_slice``        ``hawkshead_pos``
 ===========================  ===================  ===================
-Synthesized cells            27,024               31,550
-Setup and design repair      2,418                7,816
-Hold                         1,635                5,939
-Port buffers                 716                  3,038
-Clock tree                   520                  517
-Taps and endcaps             2,206                10,800
+Synthesized cells            27,291               31,153
+Setup and design repair      2,946                11,341
+Hold                         2,016                7,706
+Port buffers                 725                  3,236
+Clock tree                   510                  447
+Taps and endcaps             2,262                10,753
+Placed, without fill         35,750               64,636
 ===========================  ===================  ===================
 
-The whole block (four slices and the top) holds about 188,000 placed cells
-without fill, or about 162,000 without taps and endcaps, against about
-121,000 in the requirements. The difference is the top's netlist (13,000
-over its estimate), the repair and hold cells (about 28,000) and the port
-buffers (about 6,000). Most of the top's hold cells sit on input-port paths
-(section 12.10).
+The whole block (four slices and the top) holds about 208,000 placed cells
+without fill, or about 188,000 without taps and endcaps, against about
+121,000 in the requirements. The difference is the top's netlist (about
+14,000 over its estimate), the repair and hold cells (about 40,000) and the
+port buffers (about 6,000). Most of the top's hold cells sit on input-port
+paths (section 12.10).
 
 12 Derivations
 ==============
