@@ -5,7 +5,7 @@ hawkshead_pos,bench_requests_per_kcycle,1000
 hawkshead_pos,cell_area_um2,7456.21
 hawkshead_pos,core_area_um2,114315
 hawkshead_pos,die_area_um2,115823
-hawkshead_pos,excepted_endpoints,4434
+hawkshead_pos,excepted_endpoints,4406
 hawkshead_pos,exceptions,16
 hawkshead_pos,hold_slack_ns,-0.004528
 hawkshead_pos,max_delays_ns,14.75
@@ -14,7 +14,7 @@ hawkshead_pos,power_mw,203.637
 hawkshead_pos,setup_slack_ns,0.122866
 hawkshead_pos,synth_cells,30288
 hawkshead_pos,timed_endpoints,51184
-hawkshead_pos,wire_length_um,1.09063e+06
+hawkshead_pos,wire_length_um,1.12575e+06
 pos_slice,bench_cycles,12599
 pos_slice,bench_first_dispatch_cycles,8
 pos_slice,bench_requests_per_kcycle,1000
