@@ -57,8 +57,9 @@ this session.
 
 The slice's hold at FF, +4.6 ps, is 0.4 ps under the +5 ps that the closure
 kept as its own target; sign-off's bar is 0. After the run, ``make
-handoff`` in the same checkout started to lay out the slice again instead of
-collecting its views, and was stopped, so the hand-off views and the
+handoff`` and ``make picture`` were started side by side in the same
+checkout, and the first began to lay out the slice again instead of
+collecting its views. It was stopped, and its cause was not found, so the hand-off views and the
 project's own scripts (scan shift, four-state, flat timing, cell list,
 floorplan checks) were not run on this build. On the working layouts of run
 r16 they all passed but flat timing at FF, which failed on the same path as
