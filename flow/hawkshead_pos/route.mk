@@ -19,10 +19,14 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # The last hold misses, into the read-return SRAMs, show only on extracted
 # wires (run r16), about 5 ps worse than the flow's own extraction read
-# them. Delay cells go in after detailed routing, up to 10 ps by that
-# extraction, which leaves the +5 ps that sign-off keeps at FF.
+# them. Delay cells go in after detailed routing in front of each endpoint
+# under 10 ps at an SRAM and 7 ps at a register by that extraction, which
+# leaves the +5 ps that sign-off keeps at FF.
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/eco_hold.tcl
-export ECO_HOLD_MARGIN       = 10
+export ECO_HOLD_MARGIN       = 7
+export ECO_HOLD_MACRO_MARGIN = 10
+export ECO_HOLD_MACRO_CELLS  = fakeram*
+export ECO_HOLD_CELL         = HB1xp67_ASAP7_75t_R
 export ECO_RCX_RULES         = $(PLATFORM_DIR)/rcx_patterns.rules
 
 # ----------------------------------------------------------------------------
