@@ -180,3 +180,22 @@ reason = "the Lite registers are 32-bit words at word-aligned offsets"
 what   = "unread_input"
 names  = ["s_axil_wdata[2]", "s_axil_wdata[3]", "s_axil_wdata[4]", "s_axil_wdata[5]", "s_axil_wdata[6]", "s_axil_wdata[7]", "s_axil_wdata[8]", "s_axil_wdata[9]", "s_axil_wdata[10]", "s_axil_wdata[11]", "s_axil_wdata[12]", "s_axil_wdata[13]", "s_axil_wdata[14]", "s_axil_wdata[15]", "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axil_wstrb[1]", "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
 reason = "every writable Lite register bit lies in bits 1 and 0 (CONTROL and ERROR), and BARRIER takes any write, so the upper data bits and strobes are never stored"
+
+# ----------------------------------------------------------------------------
+# Hand-off views: the committed copies against the ones just built
+# ----------------------------------------------------------------------------
+
+# The top's own Liberty views, 9 MB each, are built by make handoff but not
+# committed.
+
+[[rebuilt]]
+committed = "views/hawkshead_pos/*.lef"
+built     = "build/handoff/hawkshead_pos/views/*.lef"
+
+[[rebuilt]]
+committed = "views/hawkshead_pos/*.sdc"
+built     = "build/handoff/hawkshead_pos/views/*.sdc"
+
+[[rebuilt]]
+committed = "views/hawkshead_pos/*.cells.txt"
+built     = "build/handoff/hawkshead_pos/views/*.cells.txt"

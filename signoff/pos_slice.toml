@@ -111,3 +111,23 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in", "scan_out"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and the chain is stitched by location after global placement"
+
+# ----------------------------------------------------------------------------
+# Hand-off views: the committed copies against the ones just built
+# ----------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/pos_slice/*.lef"
+built     = "build/handoff/pos_slice/views/*.lef"
+
+[[rebuilt]]
+committed = "views/pos_slice/*.lib"
+built     = "build/handoff/pos_slice/views/*.lib"
+
+[[rebuilt]]
+committed = "views/pos_slice/*.sdc"
+built     = "build/handoff/pos_slice/views/*.sdc"
+
+[[rebuilt]]
+committed = "views/pos_slice/*.cells.txt"
+built     = "build/handoff/pos_slice/views/*.cells.txt"
