@@ -327,8 +327,10 @@ signoff:
 	$(MAKE) handoff
 	$(MAKE) -k signoff-scripts
 
-# The project's own scripts on the final layouts and netlists
-signoff-scripts: scan-shift four-state flat-timing cells check-routed-pos_slice check-routed-hawkshead_pos
+# The project's own scripts on the final layouts and netlists, and the
+# slice's timing models against flat timing
+signoff-scripts: scan-shift four-state flat-timing model-compare cells check-routed-pos_slice \
+    check-routed-hawkshead_pos
 
 .PHONY: signoff signoff-scripts
 

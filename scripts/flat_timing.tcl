@@ -419,6 +419,22 @@ foreach check {setup hold} {
 }
 
 # ----------------------------------------------------------------------------
+# Slice pins by class
+# ----------------------------------------------------------------------------
+
+# The same figures from the top timed with the slices' timing models
+# (scripts/model_timing.tcl) show what the models give away.
+source [file join [file dirname [info script]] pin_classes.tcl]
+set flat::classes [slice_pin_classes $flat::instances [setting FLAT_BLOCK_CLOCKS core_clk]]
+dict for {class pair} [class_slacks $flat::classes -through] {
+  foreach check {setup hold} slack $pair {
+    if { $slack ne "" } {
+      figure "class_${class}_$check" ps [format %.2f $slack]
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Slice's own sign-off
 # ----------------------------------------------------------------------------
 

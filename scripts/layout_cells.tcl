@@ -19,6 +19,7 @@ proc cell_class { inst } {
     TAP*        { return tap }
     PHY*        { return endcap }
     hold*       { return hold }
+    eco_hold*   { return hold }
     input*      { return port_buffer }
     output*     { return port_buffer }
     clkbuf*     { return tree }
