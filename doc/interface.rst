@@ -257,30 +257,53 @@ beat. Such a burst is answered as follows:
 * ERROR bit 1 is set before the burst's response is given.
 
 An illegal burst is not counted by the READS and WRITES counters, and a
-barrier does not hold it.
+barrier does not wait for it (section 5.3).
 
 3.5 Capacity
 ------------
 
 The resources below bound what a master can have outstanding. A request that
 finds its resource full waits in its ingress port, and the port's ready falls
-once its input registers are full. The ready outputs can also fall for other
-reasons, so a master must not expect a ready to stay high while a resource
-has room.
+once its input registers are full. The AR, AW and W channels of each port
+have input registers for two transfers each, so a port can accept two W
+beats ahead of the AW handshake of their write. The ready outputs can also
+fall for other reasons, so a master must not expect a ready to stay high
+while a resource has room.
 
-====================================================  ======================
-Resource                                              Size
-====================================================  ======================
-Read-return lines per port, one for each read          64
-Write sequence slots per port, one for each write      64
-Tracker entries per slice, one for each request        ``TRACKER_ENTRIES``
-Write-buffer lines per slice, one for each write       64
-====================================================  ======================
+=========================================================  ===================
+Resource                                                   Size
+=========================================================  ===================
+Read-return lines per port, one for each read              64
+Write sequence slots per port, one for each write          64
+Writes per port waiting for W beats past the AW registers  4
+Tracker entries per slice, one for each request            ``TRACKER_ENTRIES``
+Write-buffer lines per slice, one for each write           64
+=========================================================  ===================
 
-``TRACKER_ENTRIES`` is a constant of the design between 64 and 128. A read
-holds its read-return line until its last R beat has been given, and a write
-holds its sequence slot until its B has been given. Illegal bursts take a
-line or a slot too, because they keep their place in their port's order.
+``TRACKER_ENTRIES`` is a constant of the design between 64 and 128. Illegal
+bursts take a line or a slot too, because they keep their place in their
+port's order.
+
+A read takes its read-return line when it leaves the AR input registers. It
+gives the line back when its last beat is read out of the buffer into the R
+output registers of its port, before the R handshake of that beat. These
+registers hold up to three beats. When a line is given back, the read's last
+beat and at most two beats before it on the port can therefore still wait for
+``rready``, and the read 64 places later on the port can take the line and
+reach the memory controller meanwhile (section 4.3). The data of the earlier
+read is not affected.
+
+A write takes its sequence slot when it leaves the AW input registers. It gives
+the slot back when its B enters the B output register of its port, so the
+slot can be taken again while that B waits for ``bready``.
+
+A tracker entry is held from the request's arrival in its slice until the
+slice has retired it, some cycles after its completion at the memory
+controller. A write-buffer line is held until both halves of the write have
+been read out for the memory port. A slice that has no free tracker entry or
+no free write-buffer line takes no request of either kind, so a full write
+buffer also holds the reads to that slice. A request that waits for its slice
+holds the later requests of the same channel of its port.
 
 4 Memory-controller port
 ========================
@@ -303,11 +326,13 @@ has completed, that is after the handshake of its B, or of its R beat with
 ---------------
 
 The W beats follow the AW order, two beats per write, with the lower half
-first and ``wlast`` on the upper half. The first beat of a write may be
-presented in the cycle of its AW or later. Once the first beat of a write has
-been accepted, its second beat is valid in the next cycle. A half that the
-ingress burst did not write is sent with all strobes clear, and its data is
-of no meaning. Bytes with a clear strobe carry no meaning in any beat.
+first and ``wlast`` on the upper half. The first beat of a write is never
+presented before its AW is presented, and it can be presented before the AW
+handshake while ``awready`` is low, as AXI4 allows. Once the first beat of a
+write has been accepted, its second beat is valid in the next cycle. A half
+that the ingress burst did not write is sent with all strobes clear, and its
+data is of no meaning. Bytes with a clear strobe carry no meaning in any
+beat.
 
 4.3 Memory ID
 -------------
@@ -326,17 +351,20 @@ Bits     Field           Content
 =======  ==============  =====================================================
 
 No two requests at the memory controller carry the same ID on the same
-channel.
+channel. A slice names a tracker index in a new memory ID only after the
+request that carried it before has completed at the memory controller. A port
+names a return line in a new memory read ID only after the memory controller
+has returned the R beat with ``rlast`` of the read that carried it before.
 
 Each port numbers its 64 read-return lines as a ring. The first read
 accepted on a port after a core reset takes line 0, and each later read of
 that port takes the next line in the order of the AR handshakes, with line 0
-following line 63. Illegal reads take a line too (section 3.5). A read can
-be accepted while the read 64 before it still holds its line, and it then
-waits in its ingress port until the line is given back. The port and
-return line of a memory read therefore name the ingress read that it serves,
-and a verifier can tell apart two reads of one line from one port by them.
-The tracker index follows no order that the ports can rely on.
+following line 63. Illegal reads take a line too. A read can be accepted
+while the read 64 before it still holds its line, and it then waits in its
+ingress port until the line is given back (section 3.5). The port and return
+line of a memory read therefore name the ingress read that it serves, and a
+verifier can tell apart two reads of one line from one port by them. The
+tracker index follows no order that the ports can rely on.
 
 4.4 Responses from the memory controller
 ----------------------------------------
@@ -367,8 +395,12 @@ The slice of a line is the XOR of the 17 two-bit fields of the line address
 Within the slice, the set is *L* [4:0] and the tag is *L* [33:5]. A slice
 holds at most four lines of one set at a time, since the table has four ways.
 Further requests to a full set wait in a park queue of four entries, and
-later requests to that set wait behind them. This changes timing and the
-counters only, never the outcome.
+later requests to that set wait behind them, also when their line is held.
+The parked requests of a set take the ways that the set frees in the order in
+which they parked. While the park queue is full, the slice looks up no new
+request, so requests to every set of that slice wait until a parked request
+has taken a way. This changes timing and the counters only, never the
+outcome.
 
 5.2 Outcome where requests meet
 -------------------------------
@@ -420,11 +452,27 @@ below gives the outcome wherever two requests can meet.
        other.
    * - Two requests whose IDs are equal or different
      - The ID has no effect on order or outcome.
+   * - A request that arrives while the last older request of its line
+       completes, in any cycle around the completion
+     - The request is after the older one, whether its slice still holds the
+       line or takes a way for it again. Whether it is counted in HITS is
+       free.
+   * - Requests to a set whose four ways are held, and later requests to the
+       same line or set
+     - They wait in the park queue and keep the order of each line (section
+       5.1). Only timing and the counters change.
    * - A write whose W data is late
-     - The write and every later request of its line wait for the data.
+     - The write and every later request of its line wait for the data, and
+       so do the later writes of its port, since W beats follow AW order.
        Requests to other lines go on to the memory controller, except those
-       held by a barrier, but later B responses of the same port wait in AW
-       order.
+       held by a barrier. While four writes of one port wait for W beats in
+       one slice, that slice takes no request from either port until one of
+       those writes has its last beat. Later B responses of the same port wait
+       in AW order.
+   * - A request and a barrier
+     - Section 5.3 gives the epoch of the request and the order of dispatch.
+   * - A request and a core reset
+     - Section 7.2 gives what is lost and when the ports open again.
    * - One-beat and WRAP writes to one line
      - Each writes only the bytes of its own beats under their strobes. The
        other half of the line is unchanged at the memory controller.
@@ -446,7 +494,9 @@ dispatches only, and the memory controller's own order after dispatch is
 outside the block. W beats of older writes keep being accepted while younger
 requests are held, and the W beats of a held write wait. An older write that
 still lacks its W data holds every younger request until its data has come
-and it has been dispatched. Illegal bursts are not held.
+and it has been dispatched. Illegal bursts belong to no epoch, so a barrier
+never waits for them, but an illegal burst behind a held request of its port
+and channel waits behind it.
 
 The block keeps at most four epochs, the current one included. A barrier
 write made while four epochs are kept gets its B only once the oldest epoch
@@ -460,8 +510,15 @@ A ``bresp`` of SLVERR or DECERR from the memory controller arrives after the
 write's OKAY on its ingress port. The block then sets ERROR bit 0, captures
 the byte address of the first such write into ERROR_ADDR_LO and
 ERROR_ADDR_HI, and counts the write in ERROR_COUNT. The write's line is
-retired as after an OKAY, so later requests of the line go on. When writes in
-several slices fail in the same cycle, the lowest slice is taken as the first.
+retired as after an OKAY, so later requests of the line go on.
+
+A failing write is counted when its slice retires it, some cycles after its
+B. Each slice retires its completions in an order of its own, and the slices
+retire independently, so the first failing write is the first one counted,
+which need not be the one with the first failing B on ``m_axi_``. When a
+second failing B arrives before the first failing write has been counted,
+which of the two ERROR_ADDR names is free. Once ERROR_COUNT is not 0,
+ERROR_ADDR stays fixed until ERROR bit 0 is cleared.
 
 6 Register map
 ==============
@@ -473,13 +530,17 @@ Every register is 32 bits wide and word aligned. Address bits [1:0] are
 ignored. The slave handles one write and one read at a time, independently,
 and may take AW and W in either order or together. A read returns the value
 of its register in some cycle between its AR handshake and its R handshake.
+A write takes effect in some cycle between its handshake (the later of AW
+and W) and its B.
 
 Writes to BARRIER, writes to CONTROL that set bit 1, and writes to ERROR that
 clear a bit are commands to the core domain. Their B is given once the core
-has carried out the command, so a read after the B sees its effect. A write
-to an offset outside the map is ignored and answered with SLVERR. A read of
-such an offset returns 0 with SLVERR. A write to a read-only register is
-ignored and answered with OKAY.
+has carried out the command. A read whose AR handshake follows the B of a
+write therefore sees its effect, and a read that overlaps a write to the same
+register returns the value from before or after the write. A write to an
+offset outside the map is ignored and answered with SLVERR. A read of such an
+offset returns 0 with SLVERR. A write to a read-only register is ignored and
+answered with OKAY.
 
 6.2 Map
 -------
@@ -542,18 +603,19 @@ ignore writes.
    * - ERROR
      - 0
      - Memory write error seen. Writing 1 with ``wstrb[0]`` set clears it
-       together with ERROR_COUNT. A new error in the same cycle wins over the
-       clear.
+       together with ERROR_COUNT. The bit is 1 exactly while ERROR_COUNT is
+       not 0. Section 6.4 gives the outcome when a clear meets a new error.
    * - ERROR
      - 1
      - An ingress burst was answered with SLVERR. Writing 1 with ``wstrb[0]``
-       set clears it. A new illegal burst in the same cycle wins over the
-       clear.
+       set clears it. Section 6.4 gives the outcome when a clear meets a new
+       illegal burst.
    * - ERROR_ADDR_LO
      - 31:0
      - Byte address [31:0] of the first failing write since ERROR bit 0 was
-       last clear. Bits [5:0] are 0. The value is kept until the next error
-       that finds bit 0 clear.
+       last clear, in the sense of section 5.4. Bits [5:0] are 0. The value
+       is kept until the next error that finds bit 0 clear, and a clear alone
+       does not change it.
    * - ERROR_ADDR_HI
      - 7:0
      - Byte address [39:32] of the same write.
@@ -566,15 +628,64 @@ ignore writes.
    * - HITS
      - 31:0
      - Requests that found an older request of their line still held in the
-       slice. The count wraps. It stays 0 while all lines in flight differ.
+       slice. A slice holds a line until some cycles after the last of its
+       requests has completed at the memory controller. A request that parks
+       is counted only if it finds its line held when it leaves the park
+       queue. The count wraps. It stays 0 while all lines in flight differ.
    * - PARKS
      - 31:0
-     - Requests placed in a park queue. The count wraps. It stays 0 while no
-       set of a slice is asked for more than four lines at a time.
+     - Requests placed in a park queue, counted each time a request is placed
+       there. The count wraps. It stays 0 while no set of a slice is asked
+       for more than four lines at a time.
 
 Events of several slices in one cycle are all counted. The ERROR bits and
 counters are kept in the core domain and are read directly from ``lite_clk``,
 since the two clocks are synchronous.
+
+6.4 Registers that meet traffic
+-------------------------------
+
+Register accesses can meet requests, responses and errors that are still in
+the block. The table below gives the outcome in each case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - A CONTROL write that changes bit 0 or sets bit 1, and requests in the
+       block
+     - READS and WRITES count a request when it is forwarded to its slice,
+       and HITS and PARKS when its slice looks it up. Both happen after the
+       request's ingress handshake and no later than its handshake on
+       ``m_axi_``. The new setting or the clear applies to every request
+       whose ingress handshake follows the B of the CONTROL write, and to no
+       request that reached ``m_axi_`` before the write's handshake. For the
+       other requests the outcome is free.
+   * - An ERROR write that clears bit 0, and failing writes
+     - A failing write whose B on ``m_axi_`` follows the B of the ERROR write
+       is kept. One whose B comes earlier is either cleared with the others
+       or kept, and which of the two is free. ERROR bit 0, ERROR_COUNT and
+       ERROR_ADDR always agree with one of the two outcomes.
+   * - An ERROR write that clears bit 1, and illegal bursts
+     - An illegal burst sets bit 1 between its ingress handshake and its
+       response. A burst whose response came before the handshake of the
+       ERROR write is cleared, and a burst whose ingress handshake follows the
+       B of the ERROR write sets the bit again. For the others the outcome is
+       free.
+   * - Two failing writes close together
+     - Section 5.4 gives which of them ERROR_ADDR names.
+   * - A read and a write of one register that overlap
+     - The read returns the value from before or after the write (section
+       6.1).
+   * - A read of STATUS or of a counter while traffic runs
+     - The value of one cycle between the AR and R handshakes. A counter
+       never steps back, except at a clear, a core reset or a wrap.
+   * - A BARRIER write and requests
+     - Section 5.3 gives the epoch of each request.
+   * - A Lite command and a reset of either domain
+     - Sections 7.2 and 7.3 give the outcome.
 
 7 Resets
 ========
@@ -608,7 +719,9 @@ must be reset with it. From the assertion, without waiting for a clock edge,
 every valid and ready output of ``s0_axi_``, ``s1_axi_`` and ``m_axi_`` is
 low, including ``m_axi_rready`` and ``m_axi_bready``. Every transfer in
 flight on these ports is lost. Writes that were answered with OKAY but had
-not reached the memory controller are lost too.
+not reached the memory controller are lost too. The block keeps no line data
+across the reset, so a read after it returns what the memory controller
+holds.
 
 After ``core_rst_n`` rises, each slice clears its table for 32 cycles. The
 ready outputs of the ingress ports stay low until every slice has finished,
@@ -775,7 +888,9 @@ the requests already in its input path. The top therefore forwards a request
 only when the slice has room for it. ``req_ready`` may also be low while the
 slice has room, for example in the cycle after an accept, so the rate at
 which a slice takes requests is free. The block as a whole must still meet
-the rate of section 8.
+the rate of section 8. ``req_ready`` is also low while four writes of one
+port wait for their beats on ``wdata_``, whatever the port of the next
+request.
 
 The beats on ``wdata_`` of each port come in the order of that port's writes
 accepted by the slice, and never before the slice has accepted the write's
@@ -793,6 +908,12 @@ section 4.3 from ``cfg_slice_id``, the tracker index and, for a read,
 dispatched writes in the order of their dispatch, two beats a write with the
 lower half first, with no gap between the two beats of a write, and with no
 gap between writes when their data is present.
+
+Requests of one line leave on ``disp_`` in the order in which ``req_``
+accepted them, each only after ``cmpl_`` has reported the completion of the
+one before it. A request accepted in any cycle around that completion is
+after the completed request. Requests of different lines leave in an order
+that is free.
 
 ``cmpl_rd_valid`` and ``cmpl_wr_valid`` have no ready. Each sets a pending
 bit of its tracker entry in the cycle it arrives, so both may be high in the
