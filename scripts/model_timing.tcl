@@ -85,5 +85,42 @@ dict for {class pair} [class_slacks $classes -to] {
     }
   }
 }
+# Clock arrival at the top's registers and at the slices' clock pins, for
+# the integration notes
+proc arrival_figures { label pins } {
+  global mode corner
+  set arrivals {}
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if { [string is double -strict $arrival] } {
+      lappend arrivals $arrival
+    }
+  }
+  if { ![llength $arrivals] } {
+    stop "no clock arrival at the $label"
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  foreach name {mean min max} value [list $mean [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]] {
+    puts "FIGURE model_arrival_${label}_${name}_${mode}_${corner}_ps [format %.1f $value]"
+  }
+}
+
+foreach clock [get_clocks *] {
+  set pins {}
+  foreach pin [all_registers -clock_pins -clock $clock] {
+    if { [get_full_name [get_cells -of_objects $pin]] ni $instances } {
+      lappend pins $pin
+    }
+  }
+  arrival_figures [get_name $clock]_registers $pins
+}
+set slice_pins {}
+foreach instance $instances {
+  foreach clock $clocks {
+    lappend slice_pins [get_pins $instance/$clock]
+  }
+}
+arrival_figures slice_pins $slice_pins
+
 puts "MODEL DONE"
 exit 0
