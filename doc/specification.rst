@@ -581,28 +581,28 @@ pass-through, 945 in each response merge and 858 in each ingress port. In
 the slice the write buffer holds 5,441 of the 8,050 registers, 4,096 of them
 byte strobes.
 
-The layout adds cells to each netlist. The counts of the routed layouts of
-the clean ``make signoff`` are given below by class, as the flow step names
-them (``scripts/layout_cells.tcl``, run r17). Endcaps and taps are the row
-cells of the kit. The top's hold cells include the 2,226 of the ECO on its
-routed database.
+The layout adds cells to each netlist. The counts of the routed layouts are
+given below by class, as the flow step names them (``scripts/layout_cells.tcl``,
+run r18). Endcaps and taps are the row cells of the kit. The hold cells
+include those of the ECO on the routed database, 4 in the slice and 2 at
+the top.
 
 ===========================  ===================  ===================
 Class                        ``pos_slice``        ``hawkshead_pos``
 ===========================  ===================  ===================
-Synthesized cells            27,291               31,153
-Setup and design repair      2,946                11,341
-Hold                         2,016                7,706
-Port buffers                 725                  3,236
-Clock tree                   510                  447
+Synthesized cells            27,146               31,434
+Setup and design repair      2,267                7,996
+Hold                         1,862                6,655
+Port buffers                 719                  3,087
+Clock tree                   466                  544
 Taps and endcaps             2,262                10,753
-Placed, without fill         35,750               64,636
+Placed, without fill         34,722               60,469
 ===========================  ===================  ===================
 
-The whole block (four slices and the top) holds about 208,000 placed cells
-without fill, or about 188,000 without taps and endcaps, against about
+The whole block (four slices and the top) holds about 199,000 placed cells
+without fill, or about 180,000 without taps and endcaps, against about
 121,000 in the requirements. The difference is the top's netlist (about
-14,000 over its estimate), the repair and hold cells (about 40,000) and the
+14,000 over its estimate), the repair and hold cells (about 31,000) and the
 port buffers (about 6,000). Most of the top's hold cells sit on input-port
 paths (section 12.10).
 
@@ -848,10 +848,15 @@ insertion delay (section 5).
 
 The repairs before routing aim at 5 ps of hold slack. Register paths lost
 under 2 ps from that estimate to the routed sign-off figure, and flat timing
-read the slice's own paths 0.5 ps worse than the slice alone. A few paths
-into the read-return SRAMs came out 10 ps short of their estimate once
-routed, so a last repair on the extracted, routed top aims at 10 ps and
-adds delay cells only (``flow/scripts/eco_hold.tcl``, run r16).
+read the slice's own paths 0.5 ps worse than the slice alone. Paths into the
+SRAMs lost more once routed: up to 10 ps at the read-return banks (run r16)
+and at least 2.3 ps at the write-buffer banks (run r18). A last stage on the
+extracted, routed database of each level (``flow/scripts/eco_hold.tcl``)
+therefore puts one delay cell in front of each endpoint under 7 ps, or under
+10 ps at an SRAM input, and routes those nets again. It added 4 cells in the
+slice and 2 at the top (run r18). A general hold repair at that stage had
+padded hundreds of endpoints that already met the margin, and took the slice
+over its utilization.
 
 13 Cell list
 ============
@@ -950,11 +955,14 @@ Cell list and SLVT share       No off-list instance, SLVT at most  ``make cells`
                                25%, on the routed layouts
 Floorplan and scan targets     Utilization, keep-outs, pin sides,  ``make check-routed-LEVEL``
                                macro orientation, chains, layers
+Timing models                  Model against flat timing by slice  ``make model-compare``
+                               pin class, SS, TT and FF
 =============================  ==================================  ============================
 
 Each of them was seen to fail on a bad input (``make test-scan-shift``,
-``make test-four-state``, ``make test-flat-timing`` and
-``make test-cell-report``). The cell-list report and the floorplan and
+``make test-four-state``, ``make test-flat-timing``, ``make
+test-model-timing`` and ``make test-cell-report``). The model comparison
+gives figures and no verdict. The cell-list report and the floorplan and
 placement checks on the placed slice also run in continuous integration.
 
 14.4 RTL freeze
