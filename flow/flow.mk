@@ -24,11 +24,21 @@ build/hawkshead_pos/layout.func.sdc: $(hawkshead_pos_SDC)
 
 # Restricted cell list, no flop that lacks a scan twin, and no delay cell
 # in placement's repairs, where it only slows long wires
-LAYOUT_DONT_USE ?= $(strip $(KIT_DONT_USE)) DFFHQx4* DFFLQx4* HB*
+LAYOUT_DONT_USE = $(strip $(KIT_DONT_USE)) DFFHQx4* DFFLQx4* HB*
 
 # The list goes to the flow through the environment, which keeps the
-# command lines in the logs short.
+# command lines in the logs short. It is set with = and not ?=, because a
+# make that starts another passes the list on as it was before the kit step
+# wrote it, and the inner make would then keep that empty list.
 export LAYOUT_DONT_USE
+
+# Every cell that the kit step removes must be in the list that the flow gets.
+define check_layout_dont_use
+	@for cell in $$(cat build/kit/dont_use.txt); do \
+	  case " $$LAYOUT_DONT_USE " in *" $$cell "*) ;; \
+	    *) echo "the layout's dont-use list lacks $$cell of the restricted list"; exit 1 ;; esac; \
+	done
+endef
 
 layout_work    = $(CURDIR)/build/$(1)/flow
 layout_results = $(call layout_work,$(1))/results/asap7/$(1)/base
@@ -59,6 +69,7 @@ define layout_level
 # Stages go by the content of their inputs, through stamps that are written
 # only when that content changes.
 build/$(1)/flow/inputs_synth.sha: FORCE build/kit/cells.tsv $($(1)_NETLIST) $($(1)_LAYOUT_SDC)
+	$$(check_layout_dont_use)
 	$$(call content_stamp,$($(1)_NETLIST) $($(1)_LAYOUT_SDC) build/kit/dont_use.txt,$$(LAYOUT_DONT_USE))
 
 build/$(1)/flow/inputs_floorplan.sha: FORCE
