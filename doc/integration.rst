@@ -1,5 +1,5 @@
 .. ============================================================================
-.. integration.rst : clocks, resets, pins, power and partition views
+.. integration.rst : placing the block in the chip
 .. ============================================================================
 
 ================================
@@ -17,206 +17,315 @@ from west to east on its own clock, through two pipeline registers. The
 block's behaviour at its ports is given in the Hawkshead-PoS interface, and
 its internal plan in the Hawkshead-PoS specification.
 
-The outline is 432.432 x 267.840 um (115,824 um2). The block is hardened with
-``pos_slice`` placed four times inside it (``u_slice0`` to ``u_slice3``).
+The block is one hard macro of 432.432 x 267.840 um (115,824 um2), placed in
+R0 with its north edge towards the mesh. It routes M1 to M7 inside its
+outline and carries its own supply mesh on M8 and M9, the kit's top layers,
+so the parent routes around it. It holds ``pos_slice``
+four times (``u_slice0`` to ``u_slice3``), each hardened once and placed in
+R0.
 
-2 Pin plan
-==========
+2 Pins
+======
 
-The ports are placed by edge as listed below. North and south pins are on
-the vertical layers M5 and M7, and west and east pins on the horizontal
-layers M4 and M6.
+The pins are placed by edge and layer as listed below, counted from the
+block's LEF abstract (run r19). North and south pins lie on the vertical
+layers M5 and M7, and west and east pins on the horizontal layer M4.
 
-=====  ==================================================================  ======
-Edge   Ports, in order from west to east or from south to north            Pins
-=====  ==================================================================  ======
-North  ``s0_axi_``, clocks, resets and scan, ``s_axil_`` in the centre,    1,554
-       ``s1_axi_``
-South  ``m_axi_``                                                          730
-West   ``pt_clk``, ``pt_rst_n``, ``pt_din``                                578
-East   ``pt_dout``                                                         576
-=====  ==================================================================  ======
+=====  =====  ==================================================  =====
+Edge   Layer  Ports, from west to east or from south to north      Pins
+=====  =====  ==================================================  =====
+North  M5     ``s0_axi_``, clocks, resets and scan,                881
+              ``s_axil_`` in the centre, ``s1_axi_``
+North  M7     ``s0_axi_``, ``s_axil_``, ``lite_clk``, scan,        673
+              ``s1_axi_``
+South  M5     ``m_axi_``                                           416
+South  M7     ``m_axi_``                                           314
+West   M4     ``pt_clk``, ``pt_rst_n``, ``pt_din``                 578
+East   M4     ``pt_dout``                                          576
+=====  =====  ==================================================  =====
 
-Each ingress port has 714 pins and the Lite port 106. The clocks and resets
-on the north edge are ``core_clk``, ``core_rst_n``, ``lite_clk`` and
-``lite_rst_n``, and the scan ports are ``scan_en``, ``test_mode``,
-``scan_in`` [6:0] and ``scan_out`` [6:0]. ``pt_clk`` and ``pt_rst_n`` enter on
-the west edge beside ``pt_din``. The pass-through pins lie along the 176 um
-of the slice row. At the densest edge there are about 3.8 pins per um against
-about 36 tracks per um on M5 and M7 together.
+Each ingress port spans 38% of the north edge, port 0 at the west end and
+port 1 at the east end, with the Lite port, the clocks, the resets and the
+scan ports in the middle 16%. On the south edge the AR and AW channels lie
+west of ``u_slice1``, the R channel under it and the W and B channels east
+of it. The pass-through pins lie along the 183.6 um of the slice row in bit
+order, one bit every 0.319 um, each at the height of its own wire across
+the block.
 
 3 Port budgets
 ==============
 
 The budgets are the delays outside the block, counted from the mean clock
-arrival at the port registers. The minimum delay is 0 on every port. Each
-input is driven by a ``BUFx2`` of the RVT set and each output drives 5 fF.
-The budgets are listed below.
+arrival at the port registers (section 4.1). The minimum delay is 0 on every
+port. Each input is driven by a ``BUFx2`` of the RVT set and each output
+drives 5 fF. The budgets are listed below.
 
-====================================  ===========  ==================
-Ports                                 Clock        In and out (ps)
-====================================  ===========  ==================
-``s0_axi_``, ``s1_axi_``              core_clk     500
-``m_axi_``                            core_clk     440
-``s_axil_``                           lite_clk     1,375
-``pt_din``, ``pt_dout``               pt_clk       450
-``scan_en``, ``test_mode``,           each         set in ``shift``
-``scan_in``, ``scan_out``             chain's      only
-====================================  ===========  ==================
+====================================  =============  =====================
+Ports                                 Clock          In and out (ps)
+====================================  =============  =====================
+``s0_axi_``, ``s1_axi_``              core_clk       500
+``m_axi_``                            core_clk       440
+``s_axil_``                           lite_clk       1,375
+``pt_din``, ``pt_dout``               pt_clk         450
+``scan_in``, ``scan_out``             each chain's   450, in ``shift``
+``scan_en``, ``test_mode``            none           static in each mode
+====================================  =============  =====================
 
 Every functional port is registered inside the block, with little logic
-between the pin and the register. The integrator's side must meet the same
-budgets from its own registers.
+between the pin and the register. The parent must meet the same budgets from
+its own registers. The constraints source the sign-off command's helper for
+the budgets, which count from the mean clock arrival at the registers, so a
+parent that times the block needs that helper or the budgets restated
+against its own clock.
 
-4 Clocks and resets
-===================
+A mesh master must present each write's W beats without waiting for any
+other transfer of the block. The Hawkshead-PoS interface (sections 3.5 and
+5.2) lets four writes of one port that wait for their W beats hold a slice
+for both ports, so a master that held back W data until a read on the other
+port completed could stop both ports.
+
+4 Clocks, resets and scan
+=========================
 
 4.1 Clocks
 ----------
 
-The three clocks are listed below. Their SDC names are their port names, and
-their periods are given in the Hawkshead-PoS specification, section 2.
+The three clocks are listed below with their insertion delay inside the
+block, the late arrival from the clock pin at the registers and SRAMs
+(``make model-compare``, run r19). The parent's tree must deliver each
+clock to its pin with the edges that the table gives, and must allow for
+these delays when it balances the block against its own registers.
 
-==========  ===================================================================
-Clock       Relation
-==========  ===================================================================
-core_clk    Main clock of the core, the slices and the AXI4 ports
-lite_clk    ``core_clk`` divided by two in the clock controller
-pt_clk      Asynchronous to both
-==========  ===================================================================
+==========  ========  ==================================  ==============  ==============
+Clock       Period    Relation at the pins                Insertion, SS   Insertion, FF
+==========  ========  ==================================  ==============  ==============
+core_clk    1.25 ns   Main clock                          414 (391-456)   252 (234-282)
+lite_clk    2.5 ns    ``core_clk`` divided by two, each   413 (413-414)   216 (215-217)
+                      rising edge on a rising edge of
+                      ``core_clk``
+pt_clk      1.0 ns    Asynchronous to both                320 (308-332)   215 (200-222)
+==========  ========  ==================================  ==============  ==============
 
-``lite_clk`` must come from the same source as ``core_clk``, with each of its
-rising edges aligned with a rising edge of ``core_clk`` at the block's pins.
-The block times every path between the two as synchronous, with one
-``core_clk`` cycle for each. A skew between the two clocks at the pins must
-be entered in the integrator's constraints as a clock latency and closed in
-the flat timing of the parent. The Lite master must be clocked by
-``lite_clk`` or by a clock in phase with it, since the Lite port is timed on
-that clock at the boundary. ``pt_clk`` shares nothing with the other clocks.
-In the ``shift`` mode every clock runs at 100 MHz.
+The insertion delays are given in ps as the mean, with the earliest and
+latest register in parentheses. Inside the block ``core_clk`` reaches the slices'
+clock pins first (165 ps at SS), and each slice's own tree then brings
+its registers to about the same arrival as the top's. ``lite_clk`` is
+delayed at its root by a chain of buffers until its registers meet the mean
+of ``core_clk`` at SS. At FF the chain is relatively faster, and ``lite_clk``
+reaches its registers 36 ps before ``core_clk``, which the block's own hold
+repair covers. The two must arrive at the block's pins with their rising
+edges aligned. A skew between the two at the pins must be entered in
+the parent's constraints as a clock latency and closed in flat timing of the
+parent. Every path between ``core_clk`` and ``lite_clk`` is timed as
+synchronous, with one ``core_clk`` cycle.
+
+The Lite master must be clocked by ``lite_clk`` itself or by a clock in phase
+with it, since the Lite port is timed on that clock at the boundary.
+``lite_clk`` must be made by dividing the source of ``core_clk``, so that its
+high phase starts on a rising edge of ``core_clk``. ``pt_clk`` shares
+nothing with the other clocks. In the ``shift`` mode every clock runs at
+100 MHz.
 
 4.2 Resets
 ----------
 
-Each clock has its own active-low reset, asserted asynchronously and released
-through a synchronizer inside the block, so the release need not be aligned
-to any clock. The minimum lengths are given in the Hawkshead-PoS interface,
-section 7.1. The resets may be asserted and released in any order.
+Each clock has its own active-low reset, asserted asynchronously and
+released through a synchronizer inside the block, so the release need not be
+aligned to any clock. The resets are listed below with their minimum lengths
+(Hawkshead-PoS interface, section 7.1).
 
-``core_rst_n`` is the reset of the core logic and of the three AXI4
-interfaces. The two mesh masters and the memory controller must therefore be
-reset whenever ``core_rst_n`` is asserted, because every transfer in flight
-on those ports is dropped by the block at the assertion. Writes that had
-already been answered on the mesh but had not reached the memory controller
-are lost with a core reset, so software must treat a core reset as the loss
-of recent writes to the controller's range. The Lite master must be reset
-with ``lite_rst_n``. A core reset alone closes the Lite port and answers a
-cut command with SLVERR, so the Lite master need not be reset with it.
+==========  ==========  ===========  ===============================================
+Reset       Clock       Minimum      Reset with it
+==========  ==========  ===========  ===============================================
+core_rst_n  core_clk    16 cycles,   both mesh masters and the memory controller
+                        20 ns
+lite_rst_n  lite_clk    8 cycles,    the Lite master
+                        20 ns
+pt_rst_n    pt_clk      8 cycles,    the pass-through's source and sink, if any
+                        8 ns
+==========  ==========  ===========  ===============================================
+
+The resets may be asserted and released in any order and at any time, alone
+or together. ``core_rst_n`` is the reset of the core logic and of the three
+AXI4 interfaces. The two mesh masters and the memory controller must
+therefore be reset whenever ``core_rst_n`` is asserted, because every
+transfer in flight on those ports is dropped by the block at the assertion.
+Writes that had already been answered on the mesh but had not reached the
+memory controller are lost with a core reset, so software must treat a core
+reset as the loss of recent writes to the controller's range. A core reset
+alone closes the Lite port and answers a cut command with SLVERR, so the
+Lite master need not be reset with it.
 
 After a core reset the ingress ports and the Lite port stay closed while the
-slices clear their tables (Hawkshead-PoS interface, section 7.2). Software
-can use the block again once the Lite port has reopened.
+slices clear their tables, for 32 ``core_clk`` cycles after the release
+reaches them (Hawkshead-PoS interface, section 7.2). Software can use the
+block again once the Lite port has reopened.
 
-``test_mode`` bypasses the reset synchronizers so that the resets can be
-controlled from the pins in test.
+4.3 Scan
+--------
+
+The block has seven scan chains, each of one clock domain, listed below
+(Hawkshead-PoS specification, section 7). ``scan_en`` and ``test_mode`` are
+1 in the ``shift`` mode and 0 in functional operation, and ``test_mode``
+bypasses the reset synchronizers so that the tester drives each reset
+straight.
+
+=====  ==================================  ==========  ================================
+Chain  Ports                               Clock       Registers
+=====  ==================================  ==========  ================================
+0      ``scan_in[0]``, ``scan_out[0]``     core_clk    9,380, the top's core domain
+1      ``scan_in[1]``, ``scan_out[1]``     lite_clk    73, the Lite registers
+2      ``scan_in[2]``, ``scan_out[2]``     pt_clk      1,153, the pass-through
+3-6    ``scan_in[3]`` to ``[6]``,          core_clk    8,050 each, ``u_slice0`` to
+       ``scan_out[3]`` to ``[6]``                      ``u_slice3``
+=====  ==================================  ==========  ================================
+
+The kit's scan flop has only an inverted output, so a chain may invert
+between flops. The parity of each chain is taken from the stitched netlist,
+and ``make scan-shift`` shifts a pattern through every chain of the routed
+netlists. The chains are shifted at 100 MHz with the budgets of section 3.
 
 5 Power
 =======
 
-The block has one supply pair, VDD and VSS. The parent feeds it through the
-bumps on the block's M9 straps (Hawkshead-PoS specification, section 10.2).
-The block's own M8 and M9 mesh carries the supply to the slices and to its
-own M5 straps. The block does not need a power domain or a power switch.
+The block has one supply pair, VDD and VSS, at 0.7 V. It needs no power
+domain or power switch. The parent feeds it through bumps on the block's M9
+straps (Hawkshead-PoS specification, section 10.2), which the block's
+analysis takes as its sources. The bump plan that the block assumes is
+listed below.
 
-The static IR drop limit of 3% per rail is shared between the levels, 2.0%
-for the top from the bumps to the slices' supply pins and 1.0% for each slice
-from its pins. The top's analysis loads each slice with that slice's own
-total power at its supply pins (Hawkshead-PoS specification, section 10.3).
-The SRAM powers are given in the specification, section 8, and the power of
-the logic comes from the power run on the testbench's workload activity. At
-that activity the block draws about 205 mW, of which each slice takes
-37.9 mW (run r16). The bump plan of the specification, section 10.2, is an
-assumption of this block: 16 um pads on a 26.136 um array with the rails in
-a checkerboard and the rows on the slices' centre line, 80 per rail, each
-carrying about 3.6 mA. These points stand for the chip's supply above M9. A
-chip whose supply reaches the block otherwise must give the top's IR
-analysis its own feed points (``scripts/bump_plan.py`` writes them from the
-routed layout), and its own grid up to those points shares no part of the
-block's 3%.
+===============================  ===================================================
+Item                             Value
+===============================  ===================================================
+Bump                             16 x 16 um on the M9 straps of its rail
+Array                            26.136 um square, a quarter of the slice pitch,
+                                 rails alternating as on a checkerboard
+Rows                             on the slices' centre line (y = 115.56 um) and
+                                 every pitch above and below it
+Bumps                            80 VDD and 80 VSS
+Power at the workload activity   204.4 mW (run r19)
+Current                          292 mA per rail, about 3.7 mA a bump
+===============================  ===================================================
 
-6 Partition
-===========
+``scripts/bump_plan.py`` writes these points from the routed layout. A chip
+whose supply reaches the block otherwise must give the top's analysis its
+own feed points.
 
-6.1 Slice boundary
-------------------
+The static IR drop limit of 3% per rail is shared between the block's
+levels, since their drops add. The drops measured from the bumps are listed
+below.
 
-``pos_slice`` is hardened once and placed four times in R0. Its ports are
-listed in the Hawkshead-PoS interface, section 9. It routes M1 to M5, and its
-pins are on M5. The ports on each edge are listed below.
+=============================  ========  ==============  ==============
+Level                          Share     VDD             VSS
+=============================  ========  ==============  ==============
+``hawkshead_pos``, bumps to    2.0%      1.46%           1.65%
+the slices' pins
+``pos_slice``, its pins to     1.0%      0.30%           0.27%
+its cells
+Block, bumps to cells          3.0%      1.77%           1.93%
+=============================  ========  ==============  ==============
 
-=====  ===========================================================  ======
-Edge   Ports                                                        Pins
-=====  ===========================================================  ======
-North  ``req_``, ``wdata_``, ``wresp_``, ``cfg_``, ``stat_``,        394
-       clock, reset and scan
-South  ``disp_``, ``mwdata_``, ``cmpl_``                             361
-=====  ===========================================================  ======
+The block's 3% covers the drop from the bumps down. Where the chip holds the
+requirements' 3% per rail from its own supply points to the cells instead,
+its grid and bumps may take the rest, about 1.0% on the worse rail. The
+figures rest on the project's SRAM powers (4 mW per 64x256, 2 mW per 128x64,
+1 mW per 32x46), which are estimates.
 
-The 88-um edge gives 1,833 M5 tracks, so the north edge uses about 21% of
-them for pins.
+6 Pass-through
+==============
 
-6.2 Budget at the slice pins
-----------------------------
+The pass-through is a corridor of its own across the slice row, listed
+below. It shares only the supply and the upper layers with the rest of the
+block.
 
-The slice keeps 450 ps of each ``core_clk`` cycle at its pins. Its own SDC
-sets 800 ps of input and output delay on every port, so the slice must get
-from each input pin to its first register, and from its last register to
-each output pin, within the remaining 450 ps less the clock uncertainty.
-Since every slice port is registered inside the slice, this part is only
-wire and buffers. The top gets the other 800 ps for its register, its wires
-and the slice's clock arrival. A script of the project times the levels
-flat, with each level's own parasitics, to check the split.
+==============================  ===================================================
+Item                            Value
+==============================  ===================================================
+Pins                            ``pt_din`` on the west edge, ``pt_dout`` on the
+                                east edge, M4, in bit order along the slice row
+Route                           M6 straight west to east over the slices, about
+                                390 um, one track a bit
+Stages                          first register in the west strip (11.88 um),
+                                second in the east strip, one ``BUFx2`` repeater
+                                in each 11.66 um channel
+Latency                         exactly two ``pt_clk`` cycles
+Budget                          450 ps in and out, from the mean ``pt_clk``
+                                arrival at the port registers
+==============================  ===================================================
 
-The slice's clock insertion delay is carried in its Liberty views as
-clock-tree paths, and the top's tree feeds each slice clock pin that much
-early, so that the top's registers at the slice boundary and the slice's
-registers see about the same mean arrival. Flat timing of both levels with
-their own parasitics shows +43 ps of hold and +256 ps of setup on the paths
-into the slices at the worst corners (Hawkshead-PoS specification, section
-14.3).
+7 Views
+=======
 
-6.3 Views
----------
-
-The slice is handed to the top as the views below.
-
-===========  ==================================================================
-View         Content
-===========  ==================================================================
-LEF          Outline, pins and routing obstructions on M1 to M5
-Liberty      One view each for SS, TT and FF, each written with only its own
-             corner loaded, with the tree's insertion delay
-Netlist      Gate netlist after routing
-SPEF         Parasitics at each corner, for flat timing
-GDS          Layout, merged into the top
-Power        Total power at the workload activity, for the top's IR analysis
-===========  ==================================================================
-
-The Liberty views are written from an SDC without ``set_driving_cell``,
-because a view written with it counts the driving cell's delay into every
-arc. A view written with several corners loaded takes the slow corner's clock
-to output for all of them, which hides hold faults at the top. The views
-are written from the routed slice, so the top is rebuilt whenever their
-content changes.
-
-6.4 Hand-off
+7.1 Hand-off
 ------------
 
-The block is handed over as the GDS, LEF, Liberty, netlist, SPEF and SDC of
-each level, and the per-level cell-list and SLVT report. The SDC is given for
-each mode, ``func`` and ``shift``. ``make handoff`` collects them under
-``build/handoff/LEVEL/`` with a list of their checksums. The top's own LEF
-and Liberty views are written the same way as the slice's. The constraints
-source the sign-off command's helper for the port budgets, which count from
-the mean clock arrival at the registers, so a parent that times the block
-needs that helper or the budgets restated against its own clock.
+``make handoff`` builds the views below for each level under
+``build/handoff/LEVEL/``, with a list of their checksums. The small text
+views are committed under ``views/``, each with a header that names its
+generator and its run, and sign-off compares them with the ones just built.
+
+=================  ==============================  ==========  ==================================
+View               File                            Committed   Content
+=================  ==============================  ==========  ==================================
+GDS                ``LEVEL.gds``                   no          Layout, the top with the slices'
+                                                               layout merged in
+Netlist            ``LEVEL.v``                     no          Gate netlist after routing
+SPEF               ``spef/LEVEL_CORNER.spef``      no          Sign-off extraction at SS, TT, FF
+LEF                ``views/LEVEL.lef``             yes         Outline, pins, obstructions M1
+                                                               to M5 (slice) or M7 (top)
+Liberty            ``views/LEVEL_CORNER.lib``      slice only  Timing model at SS, TT and FF
+SDC                ``views/LEVEL.MODE.sdc``        yes         Constraints, ``func`` and
+                                                               ``shift``
+Cell report        ``views/LEVEL.cells.txt``       yes         Off-list instances and SLVT share
+=================  ==============================  ==========  ==================================
+
+The kit's SRAMs have no layout, so their cells stay empty in both GDS files
+and must be filled from the memory vendor's views. The top's own Liberty
+views (9 MB each) are built but not committed. The cell reports of run
+r19 give 0 off-list instances at both levels, with SLVT at 0.4% of
+the slice's instances and 0.9% of the top's.
+
+7.2 Timing model of the slice
+-----------------------------
+
+Each of the slice's Liberty views is written from the routed slice with
+only its own corner loaded and from an SDC without ``set_driving_cell``,
+because a view written with several corners takes the slow corner's clock
+to output for all of them, and one written with a driving cell counts that
+cell's delay into every arc. The views carry the slice's clock insertion as
+clock-tree paths. The corners are listed below.
+
+========  =============================  ========================
+View      Corner                         Used for
+========  =============================  ========================
+slow      SS, 0.63 V, 100 C              setup
+typical   TT                             reference
+fast      FF                             hold
+========  =============================  ========================
+
+Against flat timing of the top with the slices' netlists and parasitics,
+the models read setup on the slice's inputs 2.8 to 17.3 ps low (pessimistic)
+and hold on its inputs 2.4 to 10.2 ps high (optimistic), up to 4.7 ps at FF
+(run r19; runs/r19_release.rst gives each pin class and corner). A parent that closes hold on the views must keep
+about 10 ps of margin on the slice's inputs, or time the slice flat. All
+timing through the SRAMs rests on their typical-only views with the
+project's derates and is an estimate.
+
+8 Known limits
+==============
+
+The following items are open or rest on estimates.
+
+* SRAM timing and power come from typical-only views and the project's
+  figures, with derates of 1.4 late at SS and 0.8 early at FF.
+* The placed cells are well above the requirements' estimate: about 199,000
+  in the whole block against 121,000 (Hawkshead-PoS specification, section
+  11), most of them hold, repair and port-buffer cells and the top's larger
+  netlist.
+* The top's worst setup path, from the Lite command register to the Lite
+  error counter, meets setup by 22.9 ps. It carries hold cells that the
+  36 ps early ``lite_clk`` at FF asks for.
+* The slice's timing models read hold on the slice inputs up to 10 ps
+  better than flat timing (section 7.2).
+* Several outcomes that the Hawkshead-PoS interface states are not checked
+  by the testbench. The README lists them.

@@ -27,15 +27,18 @@ is given in the Hawkshead-PoS interface.
 1.1 Levels
 ----------
 
-The design has two levels, listed below. The cell counts are the estimates of
-the requirements, to be replaced by the first synthesis.
+The design has two levels, listed below with the estimate of the
+requirements, the cells of the synthesized netlist and the placed cells of
+the routed layout without fill (run r18). Section 11 gives the counts by
+unit and by class.
 
-===============  ===================  ======================================  =====================
-Level            Kind                 Placed                                  Estimate
-===============  ===================  ======================================  =====================
-hawkshead_pos    top                  once                                    17,000 cells, 4 SRAMs
-pos_slice        hardened partition   4 times, ``u_slice0`` to ``u_slice3``   26,000 cells, 7 SRAMs
-===============  ===================  ======================================  =====================
+===============  ===================  =====================  ========  ===========  ========
+Level            Kind                 Placed                 Estimate  Synthesized  Layout
+===============  ===================  =====================  ========  ===========  ========
+hawkshead_pos    top, 4 SRAMs         once                   17,000    30,142       60,469
+pos_slice        partition, 7 SRAMs   4 times, ``u_slice0``  26,000    27,441       34,722
+                                      to ``u_slice3``
+===============  ===================  =====================  ========  ===========  ========
 
 The slice is instantiated without parameter overrides, so its tracker size
 is the package constant ``TRACKER_ENTRIES`` (64 to 128, now 128).
@@ -561,17 +564,17 @@ The budgets below share the targets of section 1.2 out between the levels.
 The limits files hold a ceiling of twice each cell estimate. The throughput
 and first-dispatch goals are given in the Hawkshead-PoS interface, section 8.
 
-==================================  ======================  ======================
-Item                                ``pos_slice``           ``hawkshead_pos``
-==================================  ======================  ======================
-Cells, estimate of the requirements  26,000                  17,000
-Cells, synthesized (RTL 1bc76e2)    27,441                  30,296
-Registers, synthesized              8,050                   10,614
-SRAMs                               7                       4
-Static IR drop                      1.0% from its pins      2.0% from the bumps
-Utilization                         54%                     set by the die
-Die area, limit                     17,200 um2              117,000 um2
-==================================  ======================  ======================
+====================================  ======================  ======================
+Item                                  ``pos_slice``           ``hawkshead_pos``
+====================================  ======================  ======================
+Cells, estimate of the requirements   26,000                  17,000
+Cells, synthesized (RTL 1bc76e2)      27,441                  30,142
+Registers, synthesized                8,050                   10,614
+SRAMs                                 7                       4
+Static IR drop                        1.0% from its pins      2.0% from the bumps
+Utilization                           54%                     set by the die
+Die area, limit                       17,200 um2              117,000 um2
+====================================  ======================  ======================
 
 The slice synthesizes near its estimate. The top is 1.8 times its estimate,
 because the read-return buffer and the response merge keep the ID and state

@@ -2,9 +2,9 @@
 .. r18_eco_views.rst : endpoint hold ECO, hand-off views and timing models
 .. ============================================================================
 
-==============================================================
+===================================================================
 r18 Endpoint hold ECO, hand-off views and the slice's timing models
-==============================================================
+===================================================================
 
 Both levels were rebuilt from the RTL to GDS in the working checkout on a new
 build machine, with eight layout threads, after the hold ECO of run r17 was
@@ -131,9 +131,24 @@ about 7 ps of margin on the slice inputs, or time the slice flat. The
 comparison was seen to stop on a top without the slice's model (``make
 test-model-timing``).
 
-5 Not run
-=========
+5 Sign-off runs and what was not run
+====================================
 
-The whole sign-off runs, the scan-shift and four-state simulations and the
-floorplan checks were not run on this build; they belong to the ``make
-signoff`` of run r19.
+The whole sign-off of the slice on this build gave SIGNOFF PASS (29 checks
+passed, among them ``rebuilt`` with seven views) and recorded its figures.
+At the top only ``size``, ``placement``, ``routing``, ``slack``, ``power``,
+``constrained`` and ``exceptions`` were run, with ``--record``, to renew
+the figures that the ECO moved:
+
+.. code-block:: text
+
+   SIGNOFF PASS pos_slice: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   figures: synth_cells=30142 ... cell_area_um2=7290.6 wire_length_um=1.0803e+06
+            setup_slack_ns=0.022892 hold_slack_ns=0.00839 ... excepted_endpoints=4434
+   figures: power_mw=204.39
+
+The first try of the top's power check failed, because it reads the slice's
+whole-run report, which did not exist yet. It passed once the slice's run
+had been made. The top's whole sign-off, the scan-shift and four-state
+simulations and the floorplan checks were not run on this build; they
+belong to the ``make signoff`` of run r19.
