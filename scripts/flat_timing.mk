@@ -150,7 +150,7 @@ flat-timing: $(foreach run,$(FLAT_RUNS),$(FLAT_RUN_DIR)/$(run)/rc)
 
 # The top timed with the slices' timing models, beside flat timing of the
 # same mode and corner, by slice pin class
-MODEL_DIR     ?= build/model
+TIMING_MODEL_DIR ?= build/timing_models
 MODEL_CORNERS ?= SS TT FF
 model_view     = build/$(FLAT_BLOCK)/abstract/$(FLAT_BLOCK)_$(call corner_role,$(1)).lib
 
@@ -164,26 +164,26 @@ model_command = \
   MODEL_SDC=constraints/$(FLAT_TOP).func.sdc $(3) \
   $(FLAT_TIMER) scripts/model_timing.tcl > $(2)/model.log 2>&1
 
-$(MODEL_DIR)/%/figures.txt: FORCE
+$(TIMING_MODEL_DIR)/%/figures.txt: FORCE
 	@rm -rf $(@D)
 	@mkdir -p $(@D)
 	@echo "top with timing models, func $*"
 	@$(call model_command,$*,$(@D)) || { tail -5 $(@D)/model.log; exit 1; }
 	@grep -h '^FIGURE' $(@D)/model.log > $@
 
-model-compare: $(foreach corner,$(MODEL_CORNERS),$(MODEL_DIR)/$(corner)/figures.txt $(FLAT_RUN_DIR)/func_$(corner)/rc)
+model-compare: $(foreach corner,$(MODEL_CORNERS),$(TIMING_MODEL_DIR)/$(corner)/figures.txt $(FLAT_RUN_DIR)/func_$(corner)/rc)
 	python3 scripts/model_compare.py $(foreach corner,$(MODEL_CORNERS), \
-	  $(corner) $(MODEL_DIR)/$(corner)/figures.txt $(FLAT_RUN_DIR)/func_$(corner)/figures.txt) \
-	  | tee $(MODEL_DIR)/compare.txt
+	  $(corner) $(TIMING_MODEL_DIR)/$(corner)/figures.txt $(FLAT_RUN_DIR)/func_$(corner)/figures.txt) \
+	  | tee $(TIMING_MODEL_DIR)/compare.txt
 
 # A top whose slice has no timing model must stop the run.
 test-model-timing:
-	@rm -rf $(MODEL_DIR)/tests/no_view
-	@mkdir -p $(MODEL_DIR)/tests/no_view
-	@if $(call model_command,SS,$(MODEL_DIR)/tests/no_view,MODEL_BLOCK=pos_slice_missing); then \
+	@rm -rf $(TIMING_MODEL_DIR)/tests/no_view
+	@mkdir -p $(TIMING_MODEL_DIR)/tests/no_view
+	@if $(call model_command,SS,$(TIMING_MODEL_DIR)/tests/no_view,MODEL_BLOCK=pos_slice_missing); then \
 	  echo "no_view: passed on a bad input"; exit 1; fi
-	@grep -q 'MODEL FAIL: no timing model of pos_slice_missing' $(MODEL_DIR)/tests/no_view/model.log \
-	  || { echo "no_view: failed without its message"; tail -5 $(MODEL_DIR)/tests/no_view/model.log; exit 1; }
+	@grep -q 'MODEL FAIL: no timing model of pos_slice_missing' $(TIMING_MODEL_DIR)/tests/no_view/model.log \
+	  || { echo "no_view: failed without its message"; tail -5 $(TIMING_MODEL_DIR)/tests/no_view/model.log; exit 1; }
 	@echo "model timing case: failed as expected"
 
 .PHONY: model-compare test-model-timing
