@@ -99,6 +99,78 @@ proc final_sinks { net depth } {
   return $result
 }
 
+# Clock port at the root of a register's clock pin, through tree buffers,
+# inverters and clock gates
+set clock_roots [dict create]
+proc clock_root { net } {
+  global clock_roots
+  set start $net
+  for { set depth 0 } { $depth < 64 } { incr depth } {
+    if { [dict exists $clock_roots [$net getName]] } {
+      set root [dict get $clock_roots [$net getName]]
+      dict set clock_roots [$start getName] $root
+      return $root
+    }
+    foreach bterm [$net getBTerms] {
+      dict set clock_roots [$start getName] [$bterm getName]
+      return [$bterm getName]
+    }
+    set next ""
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isOutputSignal] } { continue }
+      foreach in [[$iterm getInst] getITerms] {
+        if { [$in isInputSignal] && [$in getNet] ne "NULL" && [[$in getNet] getSigType] eq "CLOCK" } {
+          set next [$in getNet]
+        }
+      }
+    }
+    if { $next eq "" } { break }
+    set net $next
+  }
+  dict set clock_roots [$start getName] none
+  return none
+}
+
+proc register_clock { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [[$iterm getMTerm] getName] eq "CLK" && [$iterm getNet] ne "NULL" } {
+      return [clock_root [$iterm getNet]]
+    }
+  }
+  return none
+}
+
+# Clocks of the registers in the fan-in cone of a net, through logic
+proc launch_clocks { net } {
+  set clocks {}
+  set seen [dict create]
+  set nets [list $net]
+  for { set depth 0 } { $depth < 24 && [llength $nets] > 0 } { incr depth } {
+    set next {}
+    foreach current $nets {
+      if { [dict exists $seen [$current getName]] } { continue }
+      dict set seen [$current getName] 1
+      foreach iterm [$current getITerms] {
+        if { ![$iterm isOutputSignal] } { continue }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if { [$master isBlock] } { continue }
+        if { [$master isSequential] || [string match *DFF* [$master getName]] } {
+          lappend clocks [register_clock $inst]
+          continue
+        }
+        foreach in [$inst getITerms] {
+          if { [$in isInputSignal] && [$in getNet] ne "NULL" && [[$in getNet] getSigType] ne "CLOCK" } {
+            lappend next [$in getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return [lsort -unique $clocks]
+}
+
 proc first_source { net depth } {
   if { $depth > 64 } { return "unknown" }
   foreach bterm [$net getBTerms] {
@@ -131,6 +203,7 @@ set by_sink   [dict create]
 set by_source [dict create]
 set by_group  [dict create]
 set by_pin    [dict create]
+set by_path   [dict create]
 foreach inst [$block getInsts] {
   if { [dict get $inst_class [$inst getName]] ne "hold" } { continue }
   set out_net ""
@@ -155,6 +228,29 @@ foreach inst [$block getInsts] {
     }
   }
   set source [first_source $in_net 0]
+
+  # Path class of the chain, first match wins
+  if { $source eq "input port" } {
+    set path_class "input port"
+  } elseif { $sink eq "partition pin" || $source eq "partition output" } {
+    set path_class "slice pin"
+  } elseif { $sink eq "sram input" || $source eq "sram output" } {
+    set path_class "sram pin"
+  } else {
+    set path_class "other"
+    if { $sink in {register "clock gate"} } {
+      set capture_clock [register_clock [$first getInst]]
+      foreach launch_clock [launch_clocks $in_net] {
+        if { $launch_clock ne $capture_clock && $launch_clock ne "none" } {
+          set path_class "crossing $launch_clock to $capture_clock"
+        }
+      }
+      if { $path_class eq "other" && [[$first getMTerm] getName] eq "SI" } {
+        set path_class "scan hop"
+      }
+    }
+  }
+  dict incr by_path $path_class
   # endpoint groups: bus bits and generate indices folded
   regsub -all {\[[0-9]+\]} $group {[*]} group
   regsub -all {\\} $group {} group
@@ -182,6 +278,12 @@ puts ""
 puts "Hold cells by first endpoint"
 foreach key [lsort [dict keys $by_sink]] {
   puts [format "  %-24s %8d" $key [dict get $by_sink $key]]
+}
+puts ""
+puts "Hold cells by path class"
+foreach key [lsort [dict keys $by_path]] {
+  puts [format "  %-24s %8d" $key [dict get $by_path $key]]
+  puts "FIGURE layout_hold_class_[string map {{ } _} $key] [dict get $by_path $key]"
 }
 puts ""
 puts "Hold cells by source of their chain"
