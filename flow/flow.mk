@@ -202,15 +202,20 @@ define partition_views
 build/$(1)/flow/inputs_abstract.sha: FORCE
 	$$(call content_stamp,$($(1)_SDC) $(FLOW_DIR)/scripts/abstract.tcl,)
 
-# The views come from the routed partition. Each corner's Liberty is written
-# in a session with that corner alone, since with several loaded every view
-# takes the slow clock-to-output. The constraints lose set_driving_cell,
-# whose cell delay the timing model would add to every arc.
+# The views come from the routed partition. Its parasitics are extracted
+# once by OpenROAD, as sign-off extracts them, because views written on the
+# place-and-route tool's extraction read hold on the inputs too well. Each
+# corner's Liberty is written in a session with that corner alone, since
+# with several loaded every view takes the slow clock-to-output. The
+# constraints lose set_driving_cell, whose cell delay the timing model
+# would add to every arc.
 build/$(1)/abstract/$(1).lef: $(call layout_results,$(1))/6_final.gds build/$(1)/flow/inputs_abstract.sha
 	mkdir -p build/$(1)/abstract
 	grep -v set_driving_cell $($(1)_SDC) > build/$(1)/abstract/$(1).abstract.sdc
+	$$(call layout_script,$(1),$(FLOW_DIR)/scripts/abstract.tcl) OPENROAD_EXE=$(shell command -v openroad) \
+	  ABSTRACT_STEP=parasitics RUN_LOG_NAME_STEM=abstract_parasitics
 	$$(foreach corner,slow typical fast,SIGNOFF_ROLE=$$(corner) \
-	  $$(call layout_script,$(1),$(FLOW_DIR)/scripts/abstract.tcl) ABSTRACT_CORNER=$$(corner) \
+	  $$(call layout_script,$(1),$(FLOW_DIR)/scripts/abstract.tcl) ABSTRACT_STEP=views ABSTRACT_CORNER=$$(corner) \
 	  RUN_LOG_NAME_STEM=abstract_$$(corner) &&) true
 
 .PHONY: abstract-$(1)

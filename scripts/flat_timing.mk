@@ -151,8 +151,9 @@ flat-timing: $(foreach run,$(FLAT_RUNS),$(FLAT_RUN_DIR)/$(run)/rc)
 # The top timed with the slices' timing models, beside flat timing of the
 # same mode and corner, by slice pin class
 TIMING_MODEL_DIR ?= build/timing_models
-MODEL_CORNERS ?= SS TT FF
-model_view     = build/$(FLAT_BLOCK)/abstract/$(FLAT_BLOCK)_$(call corner_role,$(1)).lib
+MODEL_VIEW_DIR   ?= build/$(FLAT_BLOCK)/abstract
+MODEL_CORNERS    ?= SS TT FF
+model_view        = $(MODEL_VIEW_DIR)/$(FLAT_BLOCK)_$(call corner_role,$(1)).lib
 
 # $(call model_command,CORNER,OUT,OVERRIDES)
 model_command = \
@@ -164,11 +165,16 @@ model_command = \
   MODEL_SDC=constraints/$(FLAT_TOP).func.sdc $(3) \
   $(FLAT_TIMER) scripts/model_timing.tcl > $(2)/model.log 2>&1
 
-$(TIMING_MODEL_DIR)/%/figures.txt: FORCE
+# The top's port budgets count from the register nearest the mean clock
+# arrival. The slices' registers are hidden in their models, which moves
+# that register (6.6 ps later at SS), so the model runs read the constraints
+# as the flat run of the same corner read them, with its reference pins.
+$(TIMING_MODEL_DIR)/%/figures.txt: FORCE $(FLAT_RUN_DIR)/func_%/rc
 	@rm -rf $(@D)
 	@mkdir -p $(@D)
 	@echo "top with timing models, func $*"
-	@$(call model_command,$*,$(@D)) || { tail -5 $(@D)/model.log; exit 1; }
+	@$(call model_command,$*,$(@D),MODEL_SDC=$(FLAT_RUN_DIR)/func_$*/read.sdc) \
+	  || { tail -5 $(@D)/model.log; exit 1; }
 	@grep -h '^FIGURE' $(@D)/model.log > $@
 
 model-compare: $(foreach corner,$(MODEL_CORNERS),$(TIMING_MODEL_DIR)/$(corner)/figures.txt $(FLAT_RUN_DIR)/func_$(corner)/rc)

@@ -4,8 +4,9 @@
 # ============================================================================
 """Prints, for each corner and slice pin class, the worst slack that the
 top reads through the slices' timing models and through their netlists
-flat, and the model's error (model minus flat). Arguments come in threes:
-CORNER MODEL_FIGURES FLAT_FIGURES."""
+flat, and the model's error (model minus flat), then the most optimistic
+error of each check and the largest setup pessimism. Arguments come in
+threes: CORNER MODEL_FIGURES FLAT_FIGURES."""
 
 import re
 import sys
@@ -27,6 +28,7 @@ def main(args):
         sys.exit("usage: model_compare.py CORNER MODEL_FIGURES FLAT_FIGURES ...")
     print(f"{'corner':6} {'class':16} {'check':5} {'model ps':>9} {'flat ps':>9} {'error ps':>9}")
     compared = 0
+    errors = {"setup": [], "hold": []}
     for index in range(0, len(args), 3):
         corner, model_path, flat_path = args[index:index + 3]
         model = figures(model_path)
@@ -43,9 +45,20 @@ def main(args):
                 continue
             error = model[key] - flat[flat_key]
             print(f"{corner:6} {pin_class:16} {check:5} {model[key]:9.2f} {flat[flat_key]:9.2f} {error:+9.2f}")
+            errors[check].append((error, corner, pin_class))
             compared += 1
     if compared == 0:
         sys.exit("model_compare: no pin class is timed in both views")
+
+    # Most optimistic error of each check, and the largest setup pessimism
+    print()
+    for check in ("setup", "hold"):
+        if errors[check]:
+            error, corner, pin_class = max(errors[check])
+            print(f"most optimistic {check:5} {error:+7.2f} ps  {corner} {pin_class}")
+    if errors["setup"]:
+        error, corner, pin_class = min(errors["setup"])
+        print(f"most pessimistic setup {error:+7.2f} ps  {corner} {pin_class}")
 
 
 if __name__ == "__main__":
