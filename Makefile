@@ -274,12 +274,24 @@ define handoff_level
 build/$(1)/cells.txt: $(call layout_results,$(1))/6_final.gds build/kit/cells.tsv scripts/cell_report.tcl
 	tclsh scripts/cell_report.tcl -level $(1) -clocks "$$($(1)_CLOCKS)" $(call routed_def,$(1)) > $$@
 
-views-$(1): build/$(1)/abstract/$(1).lef build/$(1)/cells.txt
+# The SDC views name the reference pins that the constraints find on the
+# routed layout, one per clock and corner, so that they read without the
+# sign-off helper. Each corner is resolved in a session of its own.
+build/$(1)/sdc_view/$(1).%.sdc: constraints/$(1).%.sdc $(call layout_results,$(1))/6_final.gds \
+    $(FLOW_DIR)/scripts/sdc_view.tcl
+	mkdir -p $$(@D)
+	$$(foreach corner,slow typical fast,SIGNOFF_ROLE=$$(corner) \
+	  $$(call layout_script,$(1),$(FLOW_DIR)/scripts/sdc_view.tcl) SDC_VIEW_CORNER=$$(corner) \
+	  SDC_VIEW_SOURCE=$(CURDIR)/$$< SDC_VIEW_OUTPUT=$(CURDIR)/$$@ RUN_LOG_NAME_STEM=sdc_view_$$*_$$(corner) &&) true
+	$$(call layout_script,$(1),$(FLOW_DIR)/scripts/sdc_view.tcl) \
+	  SDC_VIEW_SOURCE=$(CURDIR)/$$< SDC_VIEW_OUTPUT=$(CURDIR)/$$@ RUN_LOG_NAME_STEM=sdc_view_$$*
+
+views-$(1): build/$(1)/abstract/$(1).lef build/$(1)/cells.txt $(foreach mode,func shift,build/$(1)/sdc_view/$(1).$(mode).sdc)
 	rm -rf $(HANDOFF_DIR)/$(1)/views
 	mkdir -p $(HANDOFF_DIR)/$(1)/views
 	$$(call view_copy,build/$(1)/abstract/$(1).lef,$(HANDOFF_DIR)/$(1)/views/$(1).lef,#,,$$(call view_note,$(1),flow/scripts/abstract.tcl wrote the abstract))
 	$$(foreach corner,slow typical fast,$$(call view_copy,build/$(1)/abstract/$(1)_$$(corner).lib,$(HANDOFF_DIR)/$(1)/views/$(1)_$$(corner).lib,/*,*/,$$(call view_note,$(1),flow/scripts/abstract.tcl wrote the timing model with the $$(corner) corner alone)))
-	$$(foreach mode,func shift,$$(call view_copy,constraints/$(1).$$(mode).sdc,$(HANDOFF_DIR)/$(1)/views/$(1).$$(mode).sdc,#,,$$(call view_note,$(1),copied from constraints/$(1).$$(mode).sdc)))
+	$$(foreach mode,func shift,$$(call view_copy,build/$(1)/sdc_view/$(1).$$(mode).sdc,$(HANDOFF_DIR)/$(1)/views/$(1).$$(mode).sdc,#,,$$(call view_note,$(1),flow/scripts/sdc_view.tcl resolved the reference pins of constraints/$(1).$$(mode).sdc)))
 	$$(call view_copy,build/$(1)/cells.txt,$(HANDOFF_DIR)/$(1)/views/$(1).cells.txt,#,,$$(call view_note,$(1),scripts/cell_report.tcl read its DEF))
 
 # The netlist, GDS and the sign-off extraction at each corner stay out of
@@ -301,6 +313,26 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))
 views: $(foreach level,$(LEVELS),views-$(level))
 handoff: $(foreach level,$(LEVELS),handoff-$(level))
+
+# Each bad case must stop the SDC view generator with its own message: a
+# budget against a clock that the constraints never create, and the placed
+# slice, which has no clock tree yet.
+SDC_VIEW_TEST = $(call layout_script,pos_slice,$(FLOW_DIR)/scripts/sdc_view.tcl) SDC_VIEW_CORNER=slow
+
+test-sdc-view: $(call layout_results,pos_slice)/6_final.gds
+	@mkdir -p build/tests
+	! $(SDC_VIEW_TEST) SDC_VIEW_SOURCE=$(CURDIR)/tests/cases/sdc_view_missing_clock.sdc \
+	  SDC_VIEW_OUTPUT=$(CURDIR)/build/tests/sdc_view_missing_clock.sdc RUN_LOG_NAME_STEM=sdc_view_missing_clock \
+	  > build/tests/sdc_view_missing_clock.log 2>&1
+	grep 'asks for the arrival of scan_clk' build/tests/sdc_view_missing_clock.log
+	! $(SDC_VIEW_TEST) SDC_VIEW_SOURCE=$(CURDIR)/constraints/pos_slice.func.sdc \
+	  SDC_VIEW_LAYOUT=$(call layout_results,pos_slice)/3_place.odb \
+	  SDC_VIEW_OUTPUT=$(CURDIR)/build/tests/sdc_view_no_tree.sdc RUN_LOG_NAME_STEM=sdc_view_no_tree \
+	  > build/tests/sdc_view_no_tree.log 2>&1
+	grep 'with no clock tree buffer' build/tests/sdc_view_no_tree.log
+	@echo "SDC view cases: 2 passed, 0 failed"
+
+.PHONY: test-sdc-view
 
 # Copies the built views over the committed ones, after a run that moved
 # them. The top's own Liberty views, 9 MB each, stay out.
