@@ -40,6 +40,10 @@ define check_layout_dont_use
 	done
 endef
 
+# The hand-off views and the routed ECO are timed on sign-off's extraction.
+SIGNOFF_EXTRACTOR ?= $(shell command -v openroad)
+export SIGNOFF_EXTRACTOR
+
 layout_work    = $(CURDIR)/build/$(1)/flow
 layout_results = $(call layout_work,$(1))/results/asap7/$(1)/base
 
@@ -133,11 +137,11 @@ define layout_finish
 
 build/$(1)/flow/inputs_cts.sha: FORCE
 	$$(call content_stamp,$(FLOW_DIR)/$(1)/cts.mk $($(1)_LAYOUT_SDC) build/kit/clock_cells.txt \
-	  $(addprefix $(FLOW_DIR)/scripts/,cts_prepare.tcl cts_repair.tcl report_stage.tcl),)
+	  $(addprefix $(FLOW_DIR)/scripts/,cts_prepare.tcl cts_repair.tcl scan_cells.tcl scan_restitch.tcl report_stage.tcl),)
 
 build/$(1)/flow/inputs_route.sha: FORCE
 	$$(call content_stamp,$(FLOW_DIR)/$(1)/route.mk $(FLOW_DIR)/scripts/report_stage.tcl \
-	  $(FLOW_DIR)/scripts/eco_hold.tcl $(wildcard $(FLOW_DIR)/$(1)/bus_layers.tcl),)
+	  $(FLOW_DIR)/scripts/eco_hold.tcl $(FLOW_DIR)/scripts/extract.tcl $(wildcard $(FLOW_DIR)/$(1)/bus_layers.tcl),)
 
 build/$(1)/flow/inputs_final.sha: FORCE
 	$$(call content_stamp,$(FLOW_DIR)/$(1)/route.mk \
@@ -200,7 +204,7 @@ PARTITION_LEVELS = pos_slice hawkshead_pos
 define partition_views
 
 build/$(1)/flow/inputs_abstract.sha: FORCE
-	$$(call content_stamp,$($(1)_SDC) $(FLOW_DIR)/scripts/abstract.tcl,)
+	$$(call content_stamp,$($(1)_SDC) $(FLOW_DIR)/scripts/abstract.tcl $(FLOW_DIR)/scripts/extract.tcl,)
 
 # The views come from the routed partition. Its parasitics are extracted
 # once by OpenROAD, as sign-off extracts them, because views written on the
@@ -212,10 +216,11 @@ build/$(1)/flow/inputs_abstract.sha: FORCE
 build/$(1)/abstract/$(1).lef: $(call layout_results,$(1))/6_final.gds build/$(1)/flow/inputs_abstract.sha
 	mkdir -p build/$(1)/abstract
 	grep -v set_driving_cell $($(1)_SDC) > build/$(1)/abstract/$(1).abstract.sdc
-	$$(call layout_script,$(1),$(FLOW_DIR)/scripts/abstract.tcl) OPENROAD_EXE=$(shell command -v openroad) \
-	  ABSTRACT_STEP=parasitics RUN_LOG_NAME_STEM=abstract_parasitics
+	$$(call layout_script,$(1),$(FLOW_DIR)/scripts/extract.tcl) OPENROAD_EXE=$(SIGNOFF_EXTRACTOR) \
+	  EXTRACT_DEF=$(call layout_results,$(1))/6_final.def EXTRACT_SPEF=$(CURDIR)/build/$(1)/abstract/$(1).spef \
+	  RUN_LOG_NAME_STEM=abstract_parasitics
 	$$(foreach corner,slow typical fast,SIGNOFF_ROLE=$$(corner) \
-	  $$(call layout_script,$(1),$(FLOW_DIR)/scripts/abstract.tcl) ABSTRACT_STEP=views ABSTRACT_CORNER=$$(corner) \
+	  $$(call layout_script,$(1),$(FLOW_DIR)/scripts/abstract.tcl) ABSTRACT_CORNER=$$(corner) \
 	  RUN_LOG_NAME_STEM=abstract_$$(corner) &&) true
 
 .PHONY: abstract-$(1)

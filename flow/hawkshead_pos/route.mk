@@ -13,21 +13,26 @@ export BUS_CROSS_LAYERS             = M6-M7
 export BUS_PASS_LAYERS              = M6
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
+# The repair at global routing fixes setup and slew but leaves hold misses
+# of up to 25 ps to the ECO below. At a margin just under zero it still put
+# 1,388 delay cells in front of 165 input-port endpoints that missed by up
+# to 18 ps (run r22), where the ECO mends such a miss with one or two.
+do-5_1_grt: export HOLD_SLACK_MARGIN = -25
+
 # ----------------------------------------------------------------------------
 # ECO on the routed database
 # ----------------------------------------------------------------------------
 
-# The last hold misses, into the read-return SRAMs, show only on extracted
-# wires (run r16), about 5 ps worse than the flow's own extraction read
-# them. Delay cells go in after detailed routing in front of each endpoint
-# under 10 ps at an SRAM and 7 ps at a register by that extraction, which
-# leaves the +5 ps that sign-off keeps at FF.
+# As in the slice: after detailed routing each endpoint under 7 ps, or
+# 10 ps at a read-return SRAM, gets one delay cell, with the routed
+# database timed on sign-off's extraction. On the flow's own extraction
+# the same margin left the input ports at +3.1 ps in sign-off (run r21).
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/eco_hold.tcl
 export ECO_HOLD_MARGIN       = 7
 export ECO_HOLD_MACRO_MARGIN = 10
 export ECO_HOLD_MACRO_CELLS  = fakeram*
 export ECO_HOLD_CELL         = HB1xp67_ASAP7_75t_R
-export ECO_RCX_RULES         = $(PLATFORM_DIR)/rcx_patterns.rules
+export ECO_HOLD_ROUNDS       = 4
 
 # ----------------------------------------------------------------------------
 # Finish

@@ -7,32 +7,6 @@ set results  $::env(RESULTS_DIR)
 set abstract $::env(ABSTRACT_DIR)
 
 # ----------------------------------------------------------------------------
-# Parasitics
-# ----------------------------------------------------------------------------
-
-# The views are timed on the extraction that sign-off and flat timing read
-# (OpenROAD's, from the routed DEF), and not on the place-and-route tool's.
-# On the slice of release 1.0 that tool's extraction made the clock tree 2
-# to 4 ps faster at every corner, and the views read hold on the inputs up
-# to 6.6 ps better than flat timing.
-if { $::env(ABSTRACT_STEP) eq "parasitics" } {
-  foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
-    read_lef $lef
-  }
-
-  # The RC settings give the via resistances in the Liberty's units, so one
-  # Liberty file is read first.
-  read_liberty [lindex $::env(SLOW_LIB_FILES) 0]
-  read_def $results/6_final.def
-  source $::env(SET_RC_TCL)
-
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $abstract/$design.spef
-  exit
-}
-
-# ----------------------------------------------------------------------------
 # Timing view of one corner
 # ----------------------------------------------------------------------------
 

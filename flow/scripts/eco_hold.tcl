@@ -11,19 +11,27 @@
 set block  [ord::get_db_block]
 set margin $::env(ECO_HOLD_MARGIN)
 set cell   $::env(ECO_HOLD_CELL)
-set rounds 3
+set rounds $::env(ECO_HOLD_ROUNDS)
 
 # Macro inputs read a few ps worse in sign-off than in this extraction, so
 # they get a margin of their own.
 set macro_margin $::env(ECO_HOLD_MACRO_MARGIN)
 set macro_cells  $::env(ECO_HOLD_MACRO_CELLS)
 
-# Extracted wires for every corner
+# Extracted wires for every corner, by sign-off's extraction in a process
+# of its own. The place-and-route tool's extraction read the input ports'
+# hold 3 to 4 ps better than sign-off, so a margin of 7 ps left +3.1 ps.
+set ::extract_script [file join [file dirname [info script]] extract.tcl]
 proc read_extracted { name } {
-  extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/$name.spef
+  set def  $::env(RESULTS_DIR)/$name.def
+  set spef $::env(RESULTS_DIR)/$name.spef
+  write_def $def
+  set ::env(EXTRACT_DEF)  $def
+  set ::env(EXTRACT_SPEF) $spef
+  exec $::env(SIGNOFF_EXTRACTOR) -no_init -no_splash -exit $::extract_script >@ stdout 2>@ stderr
+  file delete $def
   foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
+    read_spef -corner $corner $spef
   }
 }
 
