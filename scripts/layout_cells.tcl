@@ -27,6 +27,9 @@ proc cell_class { inst } {
     delaybuf*   { return tree }
     *clkbuf*    { return tree }
     lite_delay* { return tree }
+    core_clk_*  { return tree }
+    lite_clk_*  { return tree }
+    pt_clk_*    { return tree }
     rebuffer*   { return setup_repair }
     split*      { return setup_repair }
     clone*      { return setup_repair }

@@ -19,9 +19,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # Hold repair
 # ----------------------------------------------------------------------------
 
-# Margin in ps over both corners. The slices keep their own margin, so the
-# top needs only a small one.
-export HOLD_SLACK_MARGIN = 5
+# The repair pads every endpoint that meets hold by less than its margin,
+# and at a positive margin it went on padding long after the worst slack
+# had passed it: at the top's global routing, 2,600 of 3,600 delay cells
+# went in with every endpoint already above +3.3 ps (run r20). A margin
+# just under zero stops at the misses. The ECO stage on the routed
+# database then gives each endpoint under its own margin one delay cell.
+export HOLD_SLACK_MARGIN = -0.5
 
 # Delay cells are freed for hold repair alone.
 export HOLD_DELAY_CELLS = HB*_ASAP7_75t_R HB*_ASAP7_75t_L
@@ -30,8 +34,26 @@ export HOLD_DELAY_CELLS = HB*_ASAP7_75t_R HB*_ASAP7_75t_L
 # Related clocks
 # ----------------------------------------------------------------------------
 
-# lite_clk is timed as synchronous to core_clk. Its tree of 75 registers is
-# delayed at the root to the mean latency of the core_clk registers.
+# lite_clk is timed as synchronous to core_clk. Its tree of 75 registers
+# gets a trunk of near and far stages at its root until its mean register
+# arrival meets that of core_clk at SS and at FF. Far stages stand 60 um
+# from the next one, so that about a third of their delay is wire delay.
 export CTS_BALANCE_CLOCKS    = lite_clk:core_clk
-export CTS_BALANCE_CELL      = BUFx4_ASAP7_75t_R
-export CTS_BALANCE_TOLERANCE = 5
+export CTS_BALANCE_CELL      = BUFx12f_ASAP7_75t_L
+export CTS_BALANCE_FAR       = 60
+export CTS_BALANCE_TOLERANCE = 3
+
+# ----------------------------------------------------------------------------
+# Pass-through clock
+# ----------------------------------------------------------------------------
+
+# pt_clk is built again above its leaves from the pin on the west edge: the
+# west strip, which captures pt_din, is clocked about 60 ps at SS ahead of
+# the east strip, which drives pt_dout, so each strip sits about 30 ps from
+# the mean and within the 50 ps of port skew that sign-off allows.
+export CTS_STRIP_CLOCK  = pt_clk
+export CTS_STRIP_CELL   = BUFx16f_ASAP7_75t_L
+export CTS_STRIP_FANOUT = 8
+export CTS_STRIP_LEAF   = 32
+export CTS_STRIP_REPEAT = 150
+export CTS_STRIP_GAP    = 70

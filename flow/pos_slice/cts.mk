@@ -10,16 +10,21 @@ export CLOCK_WIRE_LAYER = M5
 # the constraints are read again.
 export SKIP_CTS_REPAIR_TIMING = 1
 
+# A chain of single buffers at the root of the core tree delays every sink
+# alike, so all of it but the first buffer is taken out.
+export CTS_TRIM_ROOTS = core_clk
+
 # ----------------------------------------------------------------------------
 # Hold repair
 # ----------------------------------------------------------------------------
 
-# Margin in ps over both corners. Register paths lost under 2 ps from this
-# estimate to the routed sign-off figure, and flat timing of the top read
-# the slice's own paths 0.5 ps worse than alone (run r11), so 5 ps covers
-# both. A margin of 15 ps padded about 3,500 scan hops between strobe
-# registers that met hold by 5 to 15 ps (run r14).
-export HOLD_SLACK_MARGIN = 5
+# The repair pads every endpoint that meets hold by less than its margin,
+# and at a positive margin it went on padding long after the worst slack
+# had passed it: at the top's global routing, 2,600 of 3,600 delay cells
+# went in with every endpoint already above +3.3 ps (run r20). A margin
+# just under zero stops at the misses. The ECO stage on the routed
+# database then gives each endpoint under its own margin one delay cell.
+export HOLD_SLACK_MARGIN = -0.5
 
 # Delay cells, barred elsewhere, are freed for hold repair alone. The SRAM
 # inputs need about 50 ps of hold at every corner.
