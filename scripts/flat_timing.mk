@@ -107,6 +107,13 @@ flat-estimate: $(FLAT_ESTIMATE)/$(FLAT_TOP).spef
 # Runs
 # ----------------------------------------------------------------------------
 
+# Both the flat runs and the runs with timing models read the top's SDC
+# views, whose port budgets count from the top register that the routed top
+# picks with its slices as blocks, as sign-off does. Read from constraints/,
+# a flat run picks a slice's register, which a run with models cannot name.
+FLAT_VIEW_DIR ?= build/handoff/$(FLAT_TOP)/views
+flat_sdc       = $(FLAT_VIEW_DIR)/$(FLAT_TOP).$(1).sdc
+
 FLAT_RUN_DIR = $(FLAT_DIR)/$(FLAT_TOP_SOURCE)
 FLAT_RUNS    = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
 
@@ -121,7 +128,7 @@ flat_command = \
   FLAT_TOP_WIRES=$(FLAT_TOP_WIRES) \
   FLAT_BLOCK_NETLIST=$(FLAT_BLOCK_NETLIST) FLAT_BLOCK_SPEF=$(call flat_block_spef,$(2)) \
   FLAT_BLOCK_REPORT=$(FLAT_BLOCK_REPORT) \
-  FLAT_SDC=constraints/$(FLAT_TOP).$(1).sdc \
+  FLAT_SDC=$(call flat_sdc,$(1)) \
   FLAT_MIN_ANNOTATED_PCT=$(FLAT_MIN_ANNOTATED_PCT) FLAT_PERIOD_SCALE=$(FLAT_PERIOD_SCALE) \
   FLAT_OUT=$(3) $(4) \
   $(FLAT_TIMER) scripts/flat_timing.tcl > $(3)/flat.log 2>&1
@@ -162,19 +169,14 @@ model_command = \
   MODEL_BLOCK_CLOCKS=core_clk \
   MODEL_LIBERTY="$(call flat_liberty,$(1)) $(call model_view,$(1))" \
   MODEL_TOP_NETLIST=$(FLAT_TOP_NETLIST) MODEL_TOP_SPEF=$(call flat_top_spef,$(1)) \
-  MODEL_SDC=constraints/$(FLAT_TOP).func.sdc $(3) \
+  MODEL_SDC=$(call flat_sdc,func) $(3) \
   $(FLAT_TIMER) scripts/model_timing.tcl > $(2)/model.log 2>&1
 
-# The top's port budgets count from the register nearest the mean clock
-# arrival. The slices' registers are hidden in their models, which moves
-# that register (6.6 ps later at SS), so the model runs read the constraints
-# as the flat run of the same corner read them, with its reference pins.
-$(TIMING_MODEL_DIR)/%/figures.txt: FORCE $(FLAT_RUN_DIR)/func_%/rc
+$(TIMING_MODEL_DIR)/%/figures.txt: FORCE
 	@rm -rf $(@D)
 	@mkdir -p $(@D)
 	@echo "top with timing models, func $*"
-	@$(call model_command,$*,$(@D),MODEL_SDC=$(FLAT_RUN_DIR)/func_$*/read.sdc) \
-	  || { tail -5 $(@D)/model.log; exit 1; }
+	@$(call model_command,$*,$(@D)) || { tail -5 $(@D)/model.log; exit 1; }
 	@grep -h '^FIGURE' $(@D)/model.log > $@
 
 model-compare: $(foreach corner,$(MODEL_CORNERS),$(TIMING_MODEL_DIR)/$(corner)/figures.txt $(FLAT_RUN_DIR)/func_$(corner)/rc)
@@ -220,7 +222,7 @@ test-flat-timing: $(FLAT_TOP_DEPENDS)
 	$(call flat_case,no_instance,FLAT FAIL: no instance u_slice9,FLAT_INSTANCES="u_slice0 u_slice1 u_slice2 u_slice9")
 	$(call flat_case,broken_spef,FLAT FAIL: parasitics of u_slice0,FLAT_BLOCK_SPEF=tests/cases/flat_broken.spef)
 	$(call flat_case,sparse_spef,parasitics annotate only,FLAT_BLOCK_SPEF=tests/cases/flat_sparse.spef)
-	$(call flat_case,no_sram_derates,sets no sram_early and sram_late,FLAT_SDC="constraints/$(FLAT_TOP).func.sdc tests/cases/flat_no_sram_derates.sdc")
+	$(call flat_case,no_sram_derates,sets no sram_early and sram_late,FLAT_SDC="$(call flat_sdc,func) tests/cases/flat_no_sram_derates.sdc")
 	$(call flat_case,tight_period,FAIL: setup slack,FLAT_PERIOD_SCALE=0.7)
 	@echo "flat timing cases: 9 failed as expected"
 

@@ -202,8 +202,10 @@ set number 0
 foreach line $lines {
   incr number
   if { $number in $helper_lines } {
-    lappend view "# Each budget counts from the clock at one register of the routed block, the"
-    lappend view "# one nearest the mean arrival of its clock's registers at the corner timed."
+    lappend view "# The clocks are timed through the built tree, and each budget counts from"
+    lappend view "# the clock at one register of the routed block, the one nearest the mean"
+    lappend view "# arrival of its clock's registers at the corner timed."
+    lappend view "set_propagated_clock \[all_clocks\]"
     continue
   }
   if { ![dict exists $references $number] } {
