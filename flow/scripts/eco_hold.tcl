@@ -123,3 +123,10 @@ for { set round 1 } { $round <= $rounds } { incr round } {
   report_worst_slack -min -digits 1
 }
 puts "ECO hold: $total cells added"
+
+# An endpoint still under its margin after the last round stops the stage,
+# since a further round of the same cell may not reach it either.
+set pins [short_endpoints $margin $macro_margin $macro_cells]
+if { [llength $pins] } {
+  utl::error FLW 960 "ECO hold: [llength $pins] endpoints still under $margin, or $macro_margin at a macro, after $rounds rounds, among them [get_full_name [lindex $pins 0]]"
+}
