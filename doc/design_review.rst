@@ -15,7 +15,9 @@ that review, DR-12 to DR-16 from a second review of the plan, and DR-17 was
 found while the specification was written. DR-18 to DR-20 came from a review
 of three later changes (the slice outline sized for its routed cells, its
 hold margin, and the top's grid and bumps), from the requirements, the plan
-and those changes alone. Each fix is now part of the
+and those changes alone. DR-21 to DR-25 came from a review of the clock plan
+of release 1.1 (specification sections 5, 7 and 12.10), from the
+requirements and the plan alone. Each fix is now part of the
 Hawkshead-PoS specification and interface. Runs are named as the testbench
 names them, and a check marked planned does not exist yet.
 
@@ -249,6 +251,57 @@ The findings are listed below.
      - North band 59.40 um, die 432.432 x 267.840 um (115,824 um2,
        ratio 1.61).
      - Floorplan check on the routed top (run r16).
+   * - DR-21
+     - The pass-through strips sit about 35 ps either side of the mean
+       ``pt_clk`` arrival. If the 50 ps of port skew were the whole window,
+       or the spread inside a strip were large, the port-skew check would
+       fail, and a late west register would need a hold cell on
+       ``pt_din``.
+     - Medium
+     - Sign-off's window is 50 ps either side of the mean, register by
+       register. The earliest west register lies 45.6, 44.6 and 43.0 ps
+       before the mean at SS, TT and FF (run r24), which the plan now
+       states. The margin is thin, so the gap is not to be widened.
+     - Sign-off ``clocks`` (port skew) on the routed top, run r24.
+   * - DR-22
+     - The repair at global routing leaves hold misses of up to 25 ps to
+       the ECO, which adds one delay cell per endpoint per round for at most
+       four rounds. A miss larger than four cells can make up would leave
+       the stage with a short endpoint and no error.
+     - Medium
+     - The ECO stage stops with an error when any endpoint is still under
+       its margin after the last round. In run r23 the trial without any
+       hold repair at global routing closed -21.9 ps in three rounds (about
+       11 ps a cell).
+     - ECO stage of both levels. Seen to stop with the rounds set to 0 on
+       the routed slice.
+   * - DR-23
+     - Section 12.9 budgets about one delay cell on each of the 813 SRAM
+       inputs of a slice, while section 12.10 expects few at the SRAM pins.
+     - Low
+     - The routed layouts need fewer, because the SRAM inputs are driven
+       through logic and wire: 188 hold cells at the slice's SRAM inputs,
+       13 at the top's, and +14.1 ps of hold at FF at the top's read-return
+       banks. Section 12.9 now gives these figures.
+     - Run r24.
+   * - DR-24
+     - The west strip is clocked about 70 ps before the east strip, so the
+       stage path from west to east loses that much hold, which the class
+       table did not count.
+     - Low
+     - The path crosses 420 um through three repeaters and keeps +66.0 ps
+       of hold at FF and +212.0 ps at SS (run r24), so it needs no cell.
+     - Timing of the routed top with the slices' views, run r24.
+   * - DR-25
+     - The ``lite_clk`` trunk matches the insertion inside the block only.
+       An offset between ``core_clk`` and ``lite_clk`` at the pins adds to
+       the crossing paths' skew.
+     - Low
+     - The crossings keep +21.8 ps (``core_clk`` to ``lite_clk``) and
+       +34.0 ps (``lite_clk`` to ``core_clk``) of hold at FF (run r24). The
+       integration notes give the offset that the parent may leave at the
+       pins while the block keeps its +5 ps.
+     - Integration notes, section 4.1.
 
 2 Model counterexamples
 =======================

@@ -73,10 +73,23 @@ Ports                                 Clock          In and out (ps)
 
 Every functional port is registered inside the block, with little logic
 between the pin and the register. The parent must meet the same budgets from
-its own registers. The constraints source the sign-off command's helper for
-the budgets, which count from the mean clock arrival at the registers, so a
-parent that times the block needs that helper or the budgets restated
-against its own clock.
+its own registers.
+
+The SDC views (``views/LEVEL/LEVEL.MODE.sdc``) read no file outside
+themselves. Each port delay counts from the block's clock at one named
+register clock pin, the register nearest the mean clock arrival at the
+block's registers in the routed block, found for each corner on its own. A
+budget is therefore the time outside the block measured from the mean
+arrival at the block's registers, for example 500 ps on the ingress ports.
+The view picks the corner's pin and SRAM derates from ``CORNER_ROLE``
+(``slow``, ``typical`` or ``fast``), and times the slow corner when it is
+unset, so one corner is timed per session. The reference pin sits on the
+block's propagated clock, so delay that the parent's tree adds ahead of the
+block's clock pin moves the reference and the registers together and the
+budgets need no change. The parent counts its own side from the same point:
+its clock at the block's pin plus the block's insertion delay (section 4.1).
+The named pins hold only for the layout of the run named in each view's
+header, so a new layout needs new views (``make views``).
 
 A mesh master must present each write's W beats without waiting for any
 other transfer of the block. The Hawkshead-PoS interface (sections 3.5 and
@@ -91,33 +104,40 @@ port completed could stop both ports.
 ----------
 
 The three clocks are listed below with their insertion delay inside the
-block, the late arrival from the clock pin at the registers and SRAMs
-(``make model-compare``, run r19). The parent's tree must deliver each
-clock to its pin with the edges that the table gives, and must allow for
-these delays when it balances the block against its own registers.
+block, the late arrival from the clock pin at the registers and SRAMs, at
+SS, TT and FF (``make model-compare``, run r24). The parent's tree must
+deliver each clock to its pin with the edges that the table gives, and must
+allow for these delays when it balances the block against its own registers.
 
-==========  ========  ==================================  ==============  ==============
-Clock       Period    Relation at the pins                Insertion, SS   Insertion, FF
-==========  ========  ==================================  ==============  ==============
-core_clk    1.25 ns   Main clock                          414 (391-456)   252 (234-282)
-lite_clk    2.5 ns    ``core_clk`` divided by two, each   413 (413-414)   216 (215-217)
-                      rising edge on a rising edge of
-                      ``core_clk``
-pt_clk      1.0 ns    Asynchronous to both                320 (308-332)   215 (200-222)
-==========  ========  ==================================  ==============  ==============
+==========  ========  =============================  ===============  ===============  ===============
+Clock       Period    Relation at the pins           SS (ps)          TT (ps)          FF (ps)
+==========  ========  =============================  ===============  ===============  ===============
+core_clk    1.25 ns   Main clock                     361 (343-401)    269 (254-299)    216 (202-243)
+lite_clk    2.5 ns    ``core_clk`` divided by two,   368 (367-369)    273 (272-274)    220 (219-221)
+                      each rising edge on a rising
+                      edge of ``core_clk``
+pt_clk      1.0 ns    Asynchronous to both           349 (300-397)    273 (226-320)    230 (184-275)
+==========  ========  =============================  ===============  ===============  ===============
 
-The insertion delays are given in ps as the mean, with the earliest and
-latest register in parentheses. Inside the block ``core_clk`` reaches the slices'
-clock pins first (165 ps at SS), and each slice's own tree then brings
-its registers to about the same arrival as the top's. ``lite_clk`` is
-delayed at its root by a chain of buffers until its registers meet the mean
-of ``core_clk`` at SS. At FF the chain is relatively faster, and ``lite_clk``
-reaches its registers 36 ps before ``core_clk``, which the block's own hold
-repair covers. The two must arrive at the block's pins with their rising
-edges aligned. A skew between the two at the pins must be entered in
-the parent's constraints as a clock latency and closed in flat timing of the
-parent. Every path between ``core_clk`` and ``lite_clk`` is timed as
-synchronous, with one ``core_clk`` cycle.
+The insertion delays are given as the mean, with the earliest and latest
+register in parentheses. Inside the block ``core_clk`` reaches the slices'
+clock pins first (139 ps at SS), and each slice's own tree then brings its
+registers to about the same arrival as the top's. ``lite_clk`` gets a trunk
+of the core tree's own buffers at its root, sized so that its registers
+follow the mean of ``core_clk`` at every corner: 7, 4 and 3 ps later at SS,
+TT and FF. The ``pt_clk`` registers of the west strip, which capture
+``pt_din``, are clocked earlier than those of the east strip, which drive
+``pt_dout``, and each strip lies within the port skew about the mean.
+
+The two clocks must arrive at the block's pins with their rising edges
+aligned. Every path between ``core_clk`` and ``lite_clk`` is timed as
+synchronous, with one ``core_clk`` cycle, and at FF the crossings keep
++21.8 ps of hold from ``core_clk`` to ``lite_clk`` and +34.0 ps from
+``lite_clk`` to ``core_clk`` (run r24). The block keeps +5 ps of hold on
+them while ``lite_clk`` reaches its pin no more than 16 ps after
+``core_clk`` and no more than 29 ps before it. A larger offset, or any
+offset that the parent leaves, must be entered in the parent's constraints
+as a clock latency and closed in flat timing of the parent.
 
 The Lite master must be clocked by ``lite_clk`` itself or by a clock in phase
 with it, since the Lite port is timed on that clock at the boundary.
@@ -292,8 +312,14 @@ Each of the slice's Liberty views is written from the routed slice with
 only its own corner loaded and from an SDC without ``set_driving_cell``,
 because a view written with several corners takes the slow corner's clock
 to output for all of them, and one written with a driving cell counts that
-cell's delay into every arc. The views carry the slice's clock insertion as
-clock-tree paths. The corners are listed below.
+cell's delay into every arc. The views are timed on OpenROAD's extraction of
+the routed slice, the extraction that sign-off and flat timing read. Views
+written on the place-and-route tool's own extraction saw the slice's clock
+tree 2 to 4 ps faster and read hold on the slice inputs up to 6.6 ps better
+than flat timing (release 1.0). The check arcs carry the slice's 5% derates,
+and the clock-to-output arcs are written underated, so that the parent
+derates them once. The views carry the slice's clock insertion as clock-tree
+paths. The corners are listed below.
 
 ========  =============================  ========================
 View      Corner                         Used for
@@ -303,13 +329,17 @@ typical   TT                             reference
 fast      FF                             hold
 ========  =============================  ========================
 
-Against flat timing of the top with the slices' netlists and parasitics,
-the models read setup on the slice's inputs 2.8 to 17.3 ps low (pessimistic)
-and hold on its inputs 2.4 to 10.2 ps high (optimistic), up to 4.7 ps at FF
-(run r19; runs/r19_release.rst gives each pin class and corner). A parent that closes hold on the views must keep
-about 10 ps of margin on the slice's inputs, or time the slice flat. All
-timing through the SRAMs rests on their typical-only views with the
-project's derates and is an estimate.
+Against flat timing of the top with the slices' netlists and parasitics at
+SS, TT and FF (``make model-compare``, run r24), the views agree within
+0.4 ps on every input class, and read the output classes up to 1.2 ps
+optimistic for setup and 0.6 ps for hold. The slice's output buffers drive
+13 to 27 ps of wire inside the slice, and a parent that times the slice by
+its view times that net in two pieces at the pin, which the view cannot
+carry. No class reads setup more than 2.6 ps pessimistic. A parent that
+closes timing on the views must keep 1.5 ps of margin on paths that leave
+the slice's outputs and 0.5 ps on paths into its inputs, or time the slice
+flat. All timing through the SRAMs rests on their typical-only views with
+the project's derates and is an estimate.
 
 8 Known limits
 ==============
@@ -318,14 +348,14 @@ The following items are open or rest on estimates.
 
 * SRAM timing and power come from typical-only views and the project's
   figures, with derates of 1.4 late at SS and 0.8 early at FF.
-* The placed cells are well above the requirements' estimate: about 199,000
+* The placed cells are well above the requirements' estimate: about 187,600
   in the whole block against 121,000 (Hawkshead-PoS specification, section
-  11), most of them hold, repair and port-buffer cells and the top's larger
+  11), most of them repair and port-buffer cells and the top's larger
   netlist.
-* The top's worst setup path, from the Lite command register to the Lite
-  error counter, meets setup by 22.9 ps. It carries hold cells that the
-  36 ps early ``lite_clk`` at FF asks for.
-* The slice's timing models read hold on the slice inputs up to 10 ps
-  better than flat timing (section 7.2).
+* The slice's timing views read the output classes up to 1.2 ps optimistic
+  against flat timing (section 7.2).
+* The ``pt_clk`` west strip is clocked ahead of the east strip by design,
+  and its earliest register lies 45.6 ps before the mean at SS, against the
+  50 ps of port skew allowed.
 * Several outcomes that the Hawkshead-PoS interface states are not checked
   by the testbench. The README lists them.

@@ -311,30 +311,68 @@ layers.
 ==========
 
 ``core_clk`` drives the top's registers, the four slice clock pins and the
-four read-return SRAMs. The SRAM clock pins are taken off the tree before it
-is built and hung on the register tree afterwards, each through a buffer of
-its own beside the nearest leaf of the same clock, so that an SRAM is clocked
-with the registers around it and not on a tree of its own.
+four read-return SRAMs. ``lite_clk`` drives the 75 Lite registers, and
+``pt_clk`` the two pass-through strips. The trees are built at the
+clock-tree stage, partly by the tree builder and partly by the project's own
+script (``flow/scripts/cts_repair.tcl``), to the plan derived in section
+12.10. The trees and their mean late arrival at the registers of the routed
+layouts are listed below (run r24, the slice timed alone, the top with the
+slices' views).
 
-The slice's own tree is balanced at the top. The slice's Liberty views are
-written from its routed layout and carry its insertion delay as clock-tree
-paths (185 to 238 ps at SS and 144 to 162 ps at FF, run r09). The top's tree
-builder reads them and feeds each slice clock pin that much ahead of the top's
-registers: the slice pins are clocked at about 155 ps and the top's registers
-at about 400 to 450 ps at SS (run r11). The slice's registers and the top's
-registers at the boundary therefore see about the same mean arrival, and the
-slice's 450 ps at its pins (integration notes, section 6.2) holds as budgeted.
-Flat timing across both levels confirms it (section 14.3).
+====================  ==============================================  ===============
+Tree                  Structure                                       SS / TT / FF
+                                                                      (ps)
+====================  ==============================================  ===============
+``core_clk``, top     Tree builder, up to 11 levels. The slice        361 / 269 / 216
+                      pins are fed ahead by the slice's insertion.
+``lite_clk``          Tree builder, 2 levels, under a trunk of 17     368 / 273 / 220
+                      ``BUFx12f`` stages
+``pt_clk``            Own tree from the pin: 8 branches a buffer,     349 / 273 / 230,
+                      leaves of at most 32 registers, a trunk of      west strip
+                      repeaters 150 um apart to the east strip        about 95 ahead
+``core_clk``, slice   Tree builder, 7 levels, 64 clock gates, the     212 / 163 / 135
+                      single-buffer chain at the root taken out
+====================  ==============================================  ===============
 
-``lite_clk`` has a small tree of its own for its 75 registers. The tree
-builder balances each clock alone, so the flow then puts a chain of clock
-buffers at the root of ``lite_clk`` until the mean latency of its registers
-meets that of the ``core_clk`` registers. Ten stages bring it to 414 ps
-against 397 ps (run r11), so paths between the two domains need no hold
-padding. ``pt_clk`` reaches both strips, with the port registers within 50 ps
-of its mean arrival. Clock-tree buffers, inverters and clock gates are RVT or
-LVT, from the restricted list. The write buffer's strobe registers are clock
-gated per line through ``clock_gate``, whose test enable is ``scan_en``.
+The SRAM clock pins are taken off the tree before it is built and hung on
+the register tree afterwards, each through a buffer of its own beside the
+nearest leaf of the same clock, so that an SRAM is clocked with the
+registers around it and not on a tree of its own.
+
+The slice's own tree is balanced at the top. The slice's Liberty views carry
+its insertion delay as clock-tree paths, and the top's tree builder feeds
+each slice clock pin that much ahead of the top's registers, so the slice's
+registers and the top's registers at the boundary see about the same mean
+arrival. The slice's 450 ps at its pins (integration notes, section 6.2)
+then holds as budgeted, and flat timing across both levels confirms it
+(section 14.3).
+
+``lite_clk`` is timed as synchronous to ``core_clk``, so its mean arrival
+must follow that of ``core_clk`` at every corner. Its small tree gets a
+trunk at its root, built of the ``BUFx12f`` buffer that the core tree is
+mostly made of. Each stage is tried both beside the next one and a 60 um
+wire away from it, and the kind that keeps the gap at FF closest to the
+core tree's share of the gap at SS stays, until the two clocks meet at SS
+and FF within 3 ps. The trunk of release 1.0, ten ``BUFx4`` stages matched at
+SS alone, left ``lite_clk`` 36 ps early at FF, where the core tree's larger
+loads slow it less than the chain.
+
+``pt_clk`` is built by the project's script above its registers. A root
+buffer stands beside the pin on the west edge, a tree of leaves of at most
+32 registers and eight branches per buffer covers each strip, and a trunk of
+repeaters 150 um apart runs out to the east strip. The west strip, which
+captures ``pt_din``, is clocked about 70 ps ahead of the east strip at SS,
+as the clock-tree stage estimates it, by near stages on its branch. The reset synchronizer between the strips gets
+a branch of its own, padded to arrive midway, so that it sits at the mean
+arrival and becomes the reference of the port budgets. On the routed top the
+earliest west register lies 45.6 ps before the mean at SS, 44.6 at TT and
+43.0 at FF, inside the 50 ps of port skew that sign-off allows (run r24), so
+the gap must not grow. The tree builder had fed both strips from the middle of the die,
+200 um east of the west strip, at about 350 ps.
+
+Clock-tree buffers, inverters and clock gates are RVT or LVT, from the
+restricted list. The write buffer's strobe registers are clock gated per
+line through ``clock_gate``, whose test enable is ``scan_en``.
 
 6 Resets
 ========
@@ -399,6 +437,13 @@ Chain  Clock       Registers                                  Length
 2      pt_clk      Pass-through stages                        1,153
 3-6    core_clk    ``u_slice0`` to ``u_slice3``, one each      8,050 each
 =====  ==========  =========================================  ================
+
+Once the clock tree stands, each chain is stitched again so that the flops
+of one leaf of the tree follow each other. A chain stitched by location hops
+between leaves at random, and a hop between two leaves with skew between
+them needed a hold cell (about 900 in the slice and 700 at the top, run
+r23). Ordered by leaf, a slice chain crosses 378 leaves and its hops needed
+8 hold cells (run r24).
 
 No chain ends on the first stage of a synchronizer. The slice chains run
 through the slice's own ``scan_in`` and ``scan_out`` to the top ports.
@@ -585,29 +630,29 @@ the slice the write buffer holds 5,441 of the 8,050 registers, 4,096 of them
 byte strobes.
 
 The layout adds cells to each netlist. The counts of the routed layouts are
-given below by class, as the flow step names them (``scripts/layout_cells.tcl``,
-run r18). Endcaps and taps are the row cells of the kit. The hold cells
-include those of the ECO on the routed database, 4 in the slice and 2 at
-the top.
+given below by class, as the flow step names them (``scripts/layout_cells.tcl``),
+for release 1.0 (run r19) and for the trees of section 5 (run r24). Endcaps
+and taps are the row cells of the kit. The hold cells include those of the
+ECO on the routed database.
 
-===========================  ===================  ===================
-Class                        ``pos_slice``        ``hawkshead_pos``
-===========================  ===================  ===================
-Synthesized cells            27,146               31,434
-Setup and design repair      2,267                7,996
-Hold                         1,862                6,655
-Port buffers                 719                  3,087
-Clock tree                   466                  544
-Taps and endcaps             2,262                10,753
-Placed, without fill         34,722               60,469
-===========================  ===================  ===================
+===========================  ==============  ==============  ==============  ==============
+Class                        Slice, r19      Slice, r24      Top, r19        Top, r24
+===========================  ==============  ==============  ==============  ==============
+Synthesized cells            27,146          27,188          31,434          31,454
+Setup and design repair      2,267           2,201           7,996           7,755
+Hold                         1,862           222             6,655           1,648
+Port buffers                 719             719             3,087           3,093
+Clock tree                   466             465             544             669
+Taps and endcaps             2,262           2,262           10,753          10,753
+Placed, without fill         34,722          33,057          60,469          55,372
+===========================  ==============  ==============  ==============  ==============
 
-The whole block (four slices and the top) holds about 199,000 placed cells
-without fill, or about 180,000 without taps and endcaps, against about
-121,000 in the requirements. The difference is the top's netlist (about
-14,000 over its estimate), the repair and hold cells (about 31,000) and the
-port buffers (about 6,000). Most of the top's hold cells sit on input-port
-paths (section 12.10).
+The whole block (four slices and the top) now holds about 187,600 placed
+cells without fill, or about 167,800 without taps and endcaps, against
+about 121,000 in the requirements and 199,000 in release 1.0. The
+difference to the requirements is the top's netlist (about 14,000 over its
+estimate), the repair cells (about 16,600) and the port buffers (about
+6,000). Section 12.10 gives the hold cells by class.
 
 12 Derivations
 ==============
@@ -829,37 +874,93 @@ one or two buffers. A slice has 813 SRAM input pins (4 x 53, 73 and
 2 x 264). The cell and area budgets count one buffer on each, about 800
 buffers or 60 um2. A second buffer on each would add about 800 cells and
 60 um2 per slice. The halos leave room for up to five buffers on each pin.
+The routed layouts need fewer, because most SRAM inputs are driven through
+logic and wire: 188 hold cells at the slice's SRAM inputs and 13 at the
+top's, where the read-return banks keep +14.1 ps of hold at FF (run r24).
 
-12.10 Hold on port paths and margins
-------------------------------------
+12.10 Clock insertion, hold and margins
+---------------------------------------
 
 A port's minimum delay of 0 counts from the mean clock arrival at the
 registers, which the SDC names as one register's clock pin. The hold check
-of an input then sets the early arrival of that pin against the late arrival
-of the capturing register, and the two share no part of the tree for which
-the timer gives credit. At FF the tree's insertion delay is about 200 ps, so
-the 5% OCV alone opens about 20 ps between the two, and a gated register
-behind its own leaf adds up to 15 ps more (run r11: 202 ps early at the
-reference pin against 239 ps late at the register). With the 8-ps hold
-uncertainty and 6 to 7 ps of hold time, an input needs 45 to 60 ps from the
-port to its register, and the port buffer gives 12 to 15 ps. Each input bit
-of the ingress ports, the memory port's R and B channels and the
-pass-through therefore takes one or two delay cells, about 2,950 at the top.
-They would fall with a shorter tree. The top's tree is long because it must
-feed each slice's clock pin ahead of the top's registers by the slice's own
-insertion delay (section 5).
+of an input sets the early arrival at that pin against the late arrival at
+the capturing register, and the two share no part of the tree for which the
+timer gives credit. The 5% OCV alone therefore opens about a tenth of the
+insertion delay between them. Scan hops and short register paths see the
+same spread on the part of the tree that their two registers do not share.
+The hold cells follow from the insertion delay, so it is derived first.
 
-The repairs before routing aim at 5 ps of hold slack. Register paths lost
-under 2 ps from that estimate to the routed sign-off figure, and flat timing
-read the slice's own paths 0.5 ps worse than the slice alone. Paths into the
-SRAMs lost more once routed: up to 10 ps at the read-return banks (run r16)
-and at least 2.3 ps at the write-buffer banks (run r18). A last stage on the
-extracted, routed database of each level (``flow/scripts/eco_hold.tcl``)
-therefore puts one delay cell in front of each endpoint under 7 ps, or under
-10 ps at an SRAM input, and routes those nets again. It added 4 cells in the
-slice and 2 at the top (run r18). A general hold repair at that stage had
-padded hundreds of endpoints that already met the margin, and took the slice
-over its utilization.
+The top's registers must sit at the mean arrival of the slice's registers,
+which is the arrival at the slice pin plus the slice's own insertion
+(section 5). The top's insertion is therefore the larger of what its own
+register tree needs and the fastest arrival at the farthest slice pin plus
+the slice's insertion. The figures are listed below, at SS, as the
+clock-tree stage estimates them. The routed trees come out about 20 ps
+later (section 5).
+
+=============================================  ==============  =====================
+Term                                           SS (ps)         Source
+=============================================  ==============  =====================
+Top register tree alone, tree builder          264 to 286      trial, run r20
+Slice pins, 103 to 227 um from ``core_clk``     about 130       tree builder, run r22
+Slice insertion, mean at its registers         221             run r24
+Top insertion, larger of 275 and 130 + 221     about 350       derived
+Top insertion, mean at the clock-tree stage    341             run r24
+=============================================  ==============  =====================
+
+A stage of ``BUFx16f`` driving 150 um of M5 takes 40 to 45 ps at SS, so
+the two farthest slice pins, 208 and 227 um from the clock pin, need a root
+and two such stages, and a branch of the project's own would gain no more
+than 10 ps over the tree builder's. The slice's insertion is the term that
+sets the top. A slice tree of leaves of 32 registers under buffers of eight
+branches needs three levels above about 250 leaves, and the strobe registers
+take their clock gate in place of one of them, so five stages of 30 to 35
+ps, about 160 ps in all, would serve its 93 x 184 um outline. The tree
+builder built 7 levels and 221 to 308 ps in every setting tried (cluster
+size and diameter, buffer sizes, slew aim, skew limit and timing-driven or
+not, run r20), and taking out a chain of single buffers at its root saved
+12 ps. A 160-ps slice tree would bring the top to about 290 ps and the OCV
+spread down by another 6 ps at SS. It was not built, because the hold cells
+met their aim without it.
+
+The OCV spread that the port hold checks see, and the hold cells that each
+class needs, are listed below. An input needs from the pin to its register
+the spread, the 8-ps hold uncertainty and 6 to 8 ps of hold time, and its
+port buffer gives 12 to 20 ps, so each core input bit needs about one delay
+cell. The west pass-through strip is clocked 35 ps ahead of the mean, which
+covers most of the spread, so a ``pt_din`` bit needs a cell only where its
+port buffer is fast.
+
+=============================  =========================  ===========  ===========
+Class                          Derived need               r19          r24
+=============================  =========================  ===========  ===========
+OCV spread at SS and FF        0.1 of the insertion       41 / 25 ps   34 / 20 ps
+Input ports                    up to one a core input     3,020        1,221
+                               bit (1,146), few on
+                               ``pt_din`` (576)
+Slice pins                     none (+27 ps at FF, flat)  0            0
+SRAM pins                      few, hung on their leaf    25           13
+Crossings core and Lite        none once balanced         112          2
+Scan hops                      few once ordered by leaf   2,130        32
+Other register paths           short paths across leaves  1,368        380
+Top, all                                                  6,655        1,648
+Slice, all                                                1,862        222
+=============================  =========================  ===========  ===========
+
+The repairs before routing stop at the misses (a hold margin of -0.5 ps).
+With a margin of +5 ps the repair went on padding endpoints that already
+met it: at the top's global routing 2,600 of 3,600 delay cells went in
+after every endpoint was above +3.3 ps (run r20). At the top the repair at
+global routing keeps a margin of -25 ps, because it still put about eight
+buffers in front of each of 165 input endpoints that missed by up to 18 ps
+(run r22). A last stage on the routed database of each level
+(``flow/scripts/eco_hold.tcl``) times it on sign-off's extraction and puts
+one delay cell in front of each endpoint under 7 ps, or under 10 ps at an
+SRAM input, for up to three rounds in the slice and four at the top. The
+flow's own extraction read the ports' hold 3 to 4 ps better than sign-off
+(run r21). The ECO added 2 cells in the slice and 38 at the top (run r24).
+Flat timing read the slice's own paths up to 0.5 ps worse than the slice
+alone (run r11), so the 7 ps keep the +5 ps that each level holds at FF.
 
 13 Cell list
 ============
