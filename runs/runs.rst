@@ -52,6 +52,10 @@ r23  hold misses to the ECO      routed     --          --   --         --      
                                                                                        114,315
 r24  scan chains by leaf         sign-off   +86.4 /     0    +6.0 /     --        --   16,460 /
                                             +132.9           +6.3                      114,315
+r25  release runs of 1.1         sign-off   +86.4 /     0    +6.0 /     0         0 /  16,460 /
+                                            +132.9           +6.3                 0    114,315
+r26  make signoff, release 1.1   sign-off   +86.4 /     0    +6.0 /     0         0 /  16,460 /
+                                            +132.9           +6.3                 0    114,315
 ===  ==========================  =========  ==========  ===  =========  ========  ===  ================
 
 Where two figures stand in one cell, the first is ``pos_slice`` and the
@@ -101,3 +105,5 @@ figures that later runs are compared with.
 * r22: the hold ECO on sign-off's extraction (r22_eco_extraction.rst)
 * r23: hold misses at global routing left to the ECO (r23_global_route_hold.rst)
 * r24: scan chains by clock leaf, and the trees checked (r24_scan_by_leaf.rst)
+* r25: release runs of 1.1 (r25_release.rst)
+* r26: make signoff from a clean checkout of release 1.1 (r26_make_signoff.rst)
