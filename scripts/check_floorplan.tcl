@@ -327,13 +327,20 @@ if { [dict exists $target channel] } {
 
 # The kit has no scan flop with an asynchronous reset. Such flops are the
 # reset synchronizers, which test_mode bypasses, and stay off the chains.
+# A spare flop that no change has used stays off the chains, with its scan
+# input on its group's tie net (specification, section 15.4).
 set scan_flops 0
+set idle_spares 0
 set plain_flops {}
 set async_flops {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if { [regexp {^SDF[HL]x} $master] } {
     incr scan_flops
+    set si_net [[$inst findITerm SI] getNet]
+    if { [string match spare_* [$inst getName]] && $si_net ne "NULL" && [string match spare_*_low [$si_net getName]] } {
+      incr idle_spares
+    }
   } elseif { [regexp {^DFFASR} $master] } {
     lappend async_flops [$inst getName]
   } elseif { [regexp {^(DFF|DHL|DLL)} $master] } {
@@ -430,8 +437,11 @@ foreach chain [dict get $target chains] {
   }
   incr chained $length
 }
-if { [llength [dict get $target chains]] > 0 && $chained != $scan_flops } {
-  fail "$chained of $scan_flops scan flops are on a chain"
+if { $idle_spares > 0 } {
+  note "$idle_spares spare scan flops off the chains"
+}
+if { [llength [dict get $target chains]] > 0 && $chained != $scan_flops - $idle_spares } {
+  fail "$chained of [expr {$scan_flops - $idle_spares}] scan flops in use are on a chain"
 }
 
 # ----------------------------------------------------------------------------

@@ -40,11 +40,12 @@ proc cell_class { inst } {
     wire*       { return design_repair }
     fanout*     { return design_repair }
     pass_hop*   { return pass_repeater }
+    spare_*     { return spare }
   }
   return synthesized
 }
 
-set added_classes {hold setup_repair design_repair port_buffer tree tap endcap pass_repeater}
+set added_classes {hold setup_repair design_repair port_buffer tree tap endcap pass_repeater spare}
 set counts [dict create]
 set inst_class [dict create]
 foreach inst [$block getInsts] {

@@ -85,6 +85,12 @@ export PRE_IO_PLACEMENT_TCL          = $(LEVEL_DIR)/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export POST_RESIZE_TCL               = $(FLOW_DIR)/scripts/repair_placed.tcl
 export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/scripts/write_placed.tcl
+
+# Spare groups by the plan of specification section 15, placed once the
+# logic has its places, with a pair at each unit where changes are likeliest
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/spares.tcl
+export SPARE_PLAN            = $(FLOW_DIR)/spares.plan
+export SPARE_HOTSPOTS        = lite:u_lite_regs.*,u_lite_slave.* memory:u_memory.* response0:u_response0.* response1:u_response1.*
 export SCAN_BAND_HEIGHT              = 8.64
 export IMAGE_RESOLUTION              = 0.25
 

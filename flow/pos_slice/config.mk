@@ -77,6 +77,12 @@ export STRAP_OFFSET  = 1.08
 export PRE_IO_PLACEMENT_TCL          = $(LEVEL_DIR)/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/scripts/write_placed.tcl
+
+# Spare groups by the plan of specification section 15, placed once the
+# logic has its places, with a pair at each unit where changes are likeliest
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/spares.tcl
+export SPARE_PLAN            = $(FLOW_DIR)/spares.plan
+export SPARE_HOTSPOTS        = allocate:u_match_table.* tracker:u_tracker.*,u_retire.*,u_link_queue.*
 export SCAN_BAND_HEIGHT              = 4.32
 export SCAN_CHAINS                   = core_clk:scan_in:scan_out
 export IMAGE_RESOLUTION              = 0.1
