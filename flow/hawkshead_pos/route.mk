@@ -23,13 +23,13 @@ do-5_1_grt: export HOLD_SLACK_MARGIN = -25
 # ECO on the routed database
 # ----------------------------------------------------------------------------
 
-# As in the slice: after detailed routing each endpoint under 7 ps, or
-# 10 ps at a read-return SRAM, gets one delay cell, with the routed
-# database timed on sign-off's extraction. On the flow's own extraction
-# the same margin left the input ports at +3.1 ps in sign-off (run r21).
-export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/eco_hold.tcl
+# As in the slice: after detailed routing each endpoint under 7 ps, at a
+# register or a read-return SRAM alike, gets one delay cell, with the
+# routed database timed on sign-off's extraction a corner at a time. On the
+# flow's own extraction the same margin left the input ports at +3.1 ps in
+# sign-off (run r21).
 export ECO_HOLD_MARGIN       = 7
-export ECO_HOLD_MACRO_MARGIN = 10
+export ECO_HOLD_MACRO_MARGIN = 7
 export ECO_HOLD_MACRO_CELLS  = fakeram*
 export ECO_HOLD_CELL         = HB1xp67_ASAP7_75t_R
 export ECO_HOLD_ROUNDS       = 4

@@ -21,50 +21,70 @@ set macro_cells  $::env(ECO_HOLD_MACRO_CELLS)
 # Extracted wires for every corner, by sign-off's extraction in a process
 # of its own. The place-and-route tool's extraction read the input ports'
 # hold 3 to 4 ps better than sign-off, so a margin of 7 ps left +3.1 ps.
-set ::extract_script [file join [file dirname [info script]] extract.tcl]
-proc read_extracted { name } {
+#
+# Each corner's endpoints are timed in a process of that corner alone, as
+# sign-off times them. With both corners in one session the port budgets
+# took their reference register from both, and the input ports read hold
+# 2.4 ps better at FF than sign-off did (run r27).
+set ::script_dir [file dirname [info script]]
+proc short_endpoints { name margin macro_margin macro_cells } {
   set def  $::env(RESULTS_DIR)/$name.def
   set spef $::env(RESULTS_DIR)/$name.spef
   write_def $def
   set ::env(EXTRACT_DEF)  $def
   set ::env(EXTRACT_SPEF) $spef
-  exec $::env(SIGNOFF_EXTRACTOR) -no_init -no_splash -exit $::extract_script >@ stdout 2>@ stderr
-  file delete $def
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
-}
+  exec $::env(SIGNOFF_EXTRACTOR) -no_init -no_splash -exit $::script_dir/extract.tcl >@ stdout 2>@ stderr
 
-# Endpoints under their margin at any corner
-proc short_endpoints { margin macro_margin macro_cells } {
-  set pins {}
-  foreach path_end [find_timing_paths -path_delay min -slack_max [expr {max($margin, $macro_margin)}] \
-                      -group_path_count 100000 -endpoint_path_count 1] {
-    set pin [get_property $path_end endpoint]
-    if { [catch { get_property [get_cells -of_objects $pin] ref_name } master] } {
-      puts "ECO hold: port [get_full_name $pin] is left to its budget"
-      continue
-    }
-    set limit  $margin
-    foreach pattern $macro_cells {
-      if { [string match $pattern $master] } {
-        set limit $macro_margin
+  set names {}
+  foreach corner $::env(CORNERS) {
+    set ::env(HOLD_LIB_FILES) $::env([string toupper $corner]_LIB_FILES)
+    set ::env(HOLD_DEF)       $def
+    set ::env(HOLD_SPEF)      $spef
+    set ::env(HOLD_SDC)       $::env(LEVEL_SDC)
+    set ::env(HOLD_LIMIT)     [expr {max($margin, $macro_margin)}]
+    set ::env(HOLD_OUT)       $::env(RESULTS_DIR)/$name.$corner.hold
+    set ::env(SIGNOFF_ROLE)   $corner
+    exec $::env(SIGNOFF_EXTRACTOR) -no_init -no_splash -exit $::script_dir/hold_endpoints.tcl >@ stdout 2>@ stderr
+    unset ::env(SIGNOFF_ROLE)
+
+    set file [open $::env(HOLD_OUT) r]
+    foreach line [split [string trim [read $file]] "\n"] {
+      if { $line eq "" } {
+        continue
+      }
+      lassign $line pin master slack
+      if { $master eq "port" } {
+        puts "ECO hold: port $pin is left to its budget"
+        continue
+      }
+      set limit $margin
+      foreach pattern $macro_cells {
+        if { [string match $pattern $master] } {
+          set limit $macro_margin
+        }
+      }
+      if { $slack < $limit } {
+        lappend names $pin
       }
     }
-    if { [get_property $path_end slack] < $limit } {
-      lappend pins $pin
-    }
+    close $file
   }
-  return [lsort -unique $pins]
+  file delete $def
+
+  set pins {}
+  foreach pin_name [lsort -unique $names] {
+    set pin [get_pins -quiet $pin_name]
+    if { [llength $pin] != 1 } {
+      utl::error FLW 961 "ECO hold: no single pin named $pin_name"
+    }
+    lappend pins $pin
+  }
+  return $pins
 }
 
-set_propagated_clock [all_clocks]
-read_extracted 5_2_eco_round0
-report_worst_slack -min -digits 1
-
+set pins [short_endpoints 5_2_eco_round0 $margin $macro_margin $macro_cells]
 set total 0
 for { set round 1 } { $round <= $rounds } { incr round } {
-  set pins [short_endpoints $margin $macro_margin $macro_cells]
   puts "ECO hold round $round: [llength $pins] endpoints under $margin, or $macro_margin at a macro"
   if { [llength $pins] == 0 } {
     break
@@ -119,14 +139,86 @@ for { set round 1 } { $round <= $rounds } { incr round } {
   detailed_route -droute_end_iter 64 -verbose 0 \
     -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt
 
-  read_extracted 5_2_eco_round$round
-  report_worst_slack -min -digits 1
+  set pins [short_endpoints 5_2_eco_round$round $margin $macro_margin $macro_cells]
 }
 puts "ECO hold: $total cells added"
 
+# ----------------------------------------------------------------------------
+# Routing faults that the router left
+# ----------------------------------------------------------------------------
+
+# A short beside the SRAM pins outlived all rounds of the router once (run
+# r27), and routing its two nets again only moved it to the next pin. Each
+# fault takes the wiring of every net with a pin within 2 um of it, so that
+# the pin field beside it is routed again as a whole.
+proc fault_boxes { report } {
+  set boxes {}
+  if { ![file exists $report] } {
+    return $boxes
+  }
+  set file [open $report r]
+  foreach line [split [read $file] "\n"] {
+    if { [regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1] } {
+      lappend boxes [list $x0 $y0 $x1 $y1]
+    }
+  }
+  close $file
+  return $boxes
+}
+
+proc nets_near { block boxes reach } {
+  set dbu [$block getDbUnitsPerMicron]
+  set nets [dict create]
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    set x0 [expr {round(($x0 - $reach) * $dbu)}]
+    set y0 [expr {round(($y0 - $reach) * $dbu)}]
+    set x1 [expr {round(($x1 + $reach) * $dbu)}]
+    set y1 [expr {round(($y1 + $reach) * $dbu)}]
+    foreach inst [$block getInsts] {
+      set cell [$inst getBBox]
+      if { [$cell xMax] < $x0 || [$cell xMin] > $x1 || [$cell yMax] < $y0 || [$cell yMin] > $y1 } {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if { $net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK} } {
+          continue
+        }
+        set pin [$iterm getBBox]
+        if { [$pin xMax] >= $x0 && [$pin xMin] <= $x1 && [$pin yMax] >= $y0 && [$pin yMin] <= $y1 } {
+          dict set nets [$net getName] $net
+        }
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
+set report $::env(REPORTS_DIR)/[expr {$total > 0 ? "5_2_eco_drc.rpt" : "5_route_drc.rpt"}]
+for { set attempt 1 } { $attempt <= 3 } { incr attempt } {
+  set boxes [fault_boxes $report]
+  if { ![llength $boxes] } {
+    break
+  }
+  set nets [nets_near $block $boxes 2.0]
+  puts "Route repair $attempt: [llength $boxes] faults, [llength $nets] nets routed again"
+  global_route -start_incremental
+  foreach net $nets {
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  set report $::env(REPORTS_DIR)/5_2_repair_drc.rpt
+  detailed_route -droute_end_iter 64 -verbose 0 -output_drc $report
+}
+if { [llength [fault_boxes $report]] } {
+  utl::error FLW 962 "Route repair: [llength [fault_boxes $report]] faults left, see $report"
+}
+
 # An endpoint still under its margin after the last round stops the stage,
 # since a further round of the same cell may not reach it either.
-set pins [short_endpoints $margin $macro_margin $macro_cells]
 if { [llength $pins] } {
   utl::error FLW 960 "ECO hold: [llength $pins] endpoints still under $margin, or $macro_margin at a macro, after $rounds rounds, among them [get_full_name [lindex $pins 0]]"
 }
