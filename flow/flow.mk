@@ -82,8 +82,8 @@ build/$(1)/flow/inputs_floorplan.sha: FORCE
 	  $(addprefix $(FLOW_DIR)/scripts/,scan_cells.tcl scan_swap.tcl macro_sizes.tcl taps.tcl routing_layers.tcl),)
 
 build/$(1)/flow/inputs_place.sha: FORCE
-	$$(call content_stamp,$(FLOW_DIR)/$(1)/pins.tcl \
-	  $(addprefix $(FLOW_DIR)/scripts/,scan_stitch.tcl repair_placed.tcl write_placed.tcl report_placed.tcl layout_image.tcl),)
+	$$(call content_stamp,$(FLOW_DIR)/$(1)/pins.tcl $(FLOW_DIR)/spares.plan \
+	  $(addprefix $(FLOW_DIR)/scripts/,scan_stitch.tcl spares.tcl repair_placed.tcl write_placed.tcl report_placed.tcl layout_image.tcl),)
 
 $(call layout_results,$(1))/1_synth.odb: build/$(1)/flow/inputs_synth.sha
 	mkdir -p $(call layout_results,$(1))
@@ -141,7 +141,8 @@ build/$(1)/flow/inputs_cts.sha: FORCE
 
 build/$(1)/flow/inputs_route.sha: FORCE
 	$$(call content_stamp,$(FLOW_DIR)/$(1)/route.mk $(FLOW_DIR)/scripts/report_stage.tcl \
-	  $(FLOW_DIR)/scripts/eco_hold.tcl $(FLOW_DIR)/scripts/extract.tcl $(wildcard $(FLOW_DIR)/$(1)/bus_layers.tcl),)
+	  $(addprefix $(FLOW_DIR)/scripts/,eco_hold.tcl hold_endpoints.tcl extract.tcl) \
+	  $(wildcard $(FLOW_DIR)/$(1)/bus_layers.tcl),)
 
 build/$(1)/flow/inputs_final.sha: FORCE
 	$$(call content_stamp,$(FLOW_DIR)/$(1)/route.mk \
@@ -162,8 +163,10 @@ $(call layout_results,$(1))/5_1_grt.odb: $(call layout_results,$(1))/4_cts.odb \
 	$$(call layout_script,$(1),$(FLOW_DIR)/scripts/report_stage.tcl) \
 	  REPORT_STAGE=5_1_grt RUN_LOG_NAME_STEM=5_1_grt_report
 
+# The routed ECO times hold on the level's constraints, one corner a session.
 $(call layout_results,$(1))/5_route.odb: $(call layout_results,$(1))/5_1_grt.odb
-	$$(call layout_make,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$$(call layout_make,$(1)) LEVEL_SDC=$(abspath $($(1)_LAYOUT_SDC)) \
+	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(call layout_results,$(1))/6_final.gds: $(call layout_results,$(1))/5_route.odb \
     build/$(1)/flow/inputs_final.sha
@@ -175,6 +178,17 @@ $(call layout_work,$(1))/reports/asap7/$(1)/base/$(1)_routed.png: $(call layout_
 	QT_QPA_PLATFORM=offscreen $$(call layout_make,$(1)) OPENROAD_EXE=$(shell command -v openroad) \
 	  run RUN_SCRIPT=$(FLOW_DIR)/scripts/routed_image.tcl RUN_LOG_NAME_STEM=routed_image
 
+# Spare groups marked in red on the placed cells. The scratch session
+# deletes cells from its own copy of the layout and saves nothing.
+$(call layout_work,$(1))/reports/asap7/$(1)/base/$(1)_spares.png: $(call layout_results,$(1))/6_final.gds \
+    $(FLOW_DIR)/scripts/spares_image.tcl
+	QT_QPA_PLATFORM=offscreen $$(call layout_make,$(1)) OPENROAD_EXE=$(shell command -v openroad) \
+	  run RUN_SCRIPT=$(FLOW_DIR)/scripts/spares_image.tcl RUN_LOG_NAME_STEM=spares_image
+	cd $$(@D) && convert $(1)_spares_only.png $(1)_spares_empty.png -compose difference -composite \
+	  -colorspace gray -threshold 10% -morphology Dilate Disk:3 $(1)_spares_mask.png
+	cd $$(@D) && convert $(1)_spares_cells.png \( +clone -fill '#ff2020' -colorize 100 \) \
+	  $(1)_spares_mask.png -composite $(1)_spares.png
+
 # Floorplan, scan and placement targets held on the routed layout, with
 # the functional constraints as sign-off reads them
 check-routed-$(1): $(call layout_results,$(1))/6_final.gds
@@ -184,7 +198,8 @@ check-routed-$(1): $(call layout_results,$(1))/6_final.gds
 	$$(call layout_script,$(1),$(CURDIR)/scripts/check_floorplan.tcl) \
 	  CHECK_ODB=$(call layout_results,$(1))/6_final.odb RUN_LOG_NAME_STEM=check_floorplan_routed
 
-.PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1) check-routed-$(1)
+.PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1) check-routed-$(1) spares-picture-$(1)
+spares-picture-$(1): $(call layout_work,$(1))/reports/asap7/$(1)/base/$(1)_spares.png
 cts-$(1): $(call layout_results,$(1))/4_cts.odb
 grt-$(1): $(call layout_results,$(1))/5_1_grt.odb
 route-$(1): $(call layout_results,$(1))/5_route.odb

@@ -199,3 +199,7 @@ built     = "build/handoff/hawkshead_pos/views/*.sdc"
 [[rebuilt]]
 committed = "views/hawkshead_pos/*.cells.txt"
 built     = "build/handoff/hawkshead_pos/views/*.cells.txt"
+
+[[rebuilt]]
+committed = "views/hawkshead_pos/*.spares.txt"
+built     = "build/handoff/hawkshead_pos/views/*.spares.txt"

@@ -131,3 +131,7 @@ built     = "build/handoff/pos_slice/views/*.sdc"
 [[rebuilt]]
 committed = "views/pos_slice/*.cells.txt"
 built     = "build/handoff/pos_slice/views/*.cells.txt"
+
+[[rebuilt]]
+committed = "views/pos_slice/*.spares.txt"
+built     = "build/handoff/pos_slice/views/*.spares.txt"
