@@ -28,6 +28,7 @@ do-5_1_grt: export HOLD_SLACK_MARGIN = -25
 # routed database timed on sign-off's extraction a corner at a time. On the
 # flow's own extraction the same margin left the input ports at +3.1 ps in
 # sign-off (run r21).
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/eco_hold.tcl
 export ECO_HOLD_MARGIN       = 7
 export ECO_HOLD_MACRO_MARGIN = 7
 export ECO_HOLD_MACRO_CELLS  = fakeram*

@@ -154,7 +154,7 @@ foreach spot $::env(SPARE_HOTSPOTS) {
   }
   puts "Spares: $spot_name at $point from $count cells"
 }
-set hotspot_groups [llength $groups]
+set spot_groups [llength $groups]
 
 # ----------------------------------------------------------------------------
 # Groups on a grid
@@ -182,7 +182,7 @@ foreach key [lsort -dictionary [dict keys $squares]] {
   set count [llength $members]
   lappend groups [nearest_point $members [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
-set grid_groups [expr {[llength $groups] - $hotspot_groups}]
+set grid_groups [expr {[llength $groups] - $spot_groups}]
 
 # ----------------------------------------------------------------------------
 # Groups where a kind of change is out of reach
@@ -223,7 +223,12 @@ foreach kind [lsort -integer -index 1 [lmap kind $kinds {
     # A change of several groups takes the new one from the logic within
     # half the reach, where it lies farthest from the others, so that
     # groups don't pile up on one cell.
+    # A cell that no free place reaches, such as a repeater in a channel
+    # between the slices, takes a group on itself.
     set place [nearest_point $places {*}$worst]
+    if { $place eq "" || abs([lindex $place 0] - [lindex $worst 0]) + abs([lindex $place 1] - [lindex $worst 1]) > $limit } {
+      set place $worst
+    }
     if { $k > 1 } {
       set place_distance -1
       foreach point $places {
@@ -324,5 +329,5 @@ foreach group $groups {
 global_connect
 
 puts [format "Spares: %d groups (%d where changes are likeliest, %d on a %.2f um grid, %d for reach), %d cells, %.1f um2" \
-  [llength $groups] $hotspot_groups $grid_groups $pitch \
-  [expr {[llength $groups] - $hotspot_groups - $grid_groups}] $cells $area]
+  [llength $groups] $spot_groups $grid_groups $pitch \
+  [expr {[llength $groups] - $spot_groups - $grid_groups}] $cells $area]
