@@ -58,6 +58,12 @@ proc groups_needed { needs per_group } {
 
 set bin 2.0
 
+# A level whose repairs move cells farther after global placement keeps a
+# wider margin.
+if { [info exists ::env(SPARE_MARGIN)] } {
+  set margin $::env(SPARE_MARGIN)
+}
+
 # ----------------------------------------------------------------------------
 # Logic cells by place
 # ----------------------------------------------------------------------------
