@@ -17,6 +17,8 @@ of three later changes (the slice outline sized for its routed cells, its
 hold margin, and the top's grid and bumps), from the requirements, the plan
 and those changes alone. DR-21 to DR-25 came from a review of the clock plan
 of release 1.1 (specification sections 5, 7 and 12.10), from the
+requirements and the plan alone. DR-26 to DR-31 came from a review of the
+spare-cell plan (specification sections 15 and 12.11), from the
 requirements and the plan alone. Each fix is now part of the
 Hawkshead-PoS specification and interface. Runs are named as the testbench
 names them, and a check marked planned does not exist yet.
@@ -302,6 +304,68 @@ The findings are listed below.
        integration notes give the offset that the parent may leave at the
        pins while the block keeps its +5 ps.
      - Integration notes, section 4.1.
+   * - DR-26
+     - A saturating 16-bit counter on ``core_clk`` built gate by gate from
+       the nearest eight groups of the grid: the path from a flop through
+       the all-ones tree, the enable, 15 carry gates, the XOR and the reset
+       gate takes 22 gates, and with slews propagated it misses setup at SS
+       by about 500 ps (about 60 ps without saturation). The plan's
+       1.7 ps per um left out the slews of 6-fF hops, and the bound of 4R
+       on the carry's path does not hold. The 23 NOR2 listed are one short
+       of reset and the first all-ones level.
+     - High
+     - Open. A counter on ``core_clk`` needs its eight groups abutted
+       (within about 4 um), as a tile at the units where counters are
+       likeliest, with the reach derived by STA with slews. Counters on
+       ``lite_clk`` keep their margin. Listed in signoff/pending.
+     - Planned: the spare report on the next layouts.
+   * - DR-27
+     - A ``NAND2xp5`` spare 24 um from the net that it joins adds 118 ps
+       with an ``INVx1`` driver and 157 to 172 ps behind a synthesized
+       ``AOI22``, not the 96 ps derived, so a path of 160 ps keeps +42 ps
+       or less. On the SRAM and allocate paths (+94 ps) even a group 8 um
+       away leaves too little.
+     - High
+     - Open. The threshold for a one-group change becomes about 235 ps of
+       slack, and changes on the SRAM and allocate paths are out of reach
+       of spares. The section 12.11 figures are to be derived again by STA
+       with slews.
+     - Planned: section 12.11 on the next layouts.
+   * - DR-28
+     - A control flag added in the slice and read through the Lite port,
+       or a slice ``stat_`` counter read there, needs new pins on a
+       partition placed four times, which a metal-only change cannot add.
+     - High
+     - The kinds of change are limited to changes inside one level. The
+       integration notes say that a change needing a new port is not a
+       metal-only change of this release.
+     - Integration notes, section 8.
+   * - DR-29
+     - ``make base`` compares the GDS byte for byte, and a GDS written
+       twice carries two dates.
+     - Medium
+     - The flow's GDS is written with fixed dates
+       (``flow/scripts/gds_fixed_dates.py``), and release 1.1's GDS was
+       equal byte for byte from a clean checkout (run r26).
+     - ``make base`` in ``make signoff``, planned for release 1.2.
+   * - DR-30
+     - The top's row of the spare counts was empty, so its utilization
+       and cell count could not be checked.
+     - Medium
+     - Open. The top's spare report fails at the repair buffers that setup
+       repair adds after the spare stage, up to 28.1 um from a group
+       (run r27). The top needs groups placed once repair has placed its
+       buffers.
+     - The top's spare report, listed in signoff/pending.
+   * - DR-31
+     - A used spare flop also switches about 2.4 fF at 800 MHz, 0.94 uW
+       more than its clock pin, and a ``BUFx4`` leaf makes its sinks
+       4.6 ps later at SS, not 2 ps.
+     - Low
+     - Section 15.4 gives 1.85 uW a flop. The slice's leaves are driven by
+       ``BUFx6f`` to ``BUFx10`` cells, and a change re-times its leaf's
+       paths in any case.
+     - Specification, section 15.4.
 
 2 Model counterexamples
 =======================

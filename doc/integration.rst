@@ -297,6 +297,8 @@ Liberty            ``views/LEVEL_CORNER.lib``      slice only  Timing model at S
 SDC                ``views/LEVEL.MODE.sdc``        yes         Constraints, ``func`` and
                                                                ``shift``
 Cell report        ``views/LEVEL.cells.txt``       yes         Off-list instances and SLVT share
+Spare report       ``views/LEVEL.spares.txt``      yes         Spare groups, their places and
+                                                               the reach of each kind of change
 =================  ==============================  ==========  ==================================
 
 The kit's SRAMs have no layout, so their cells stay empty in both GDS files
@@ -341,7 +343,35 @@ the slice's outputs and 0.5 ps on paths into its inputs, or time the slice
 flat. All timing through the SRAMs rests on their typical-only views with
 the project's derates and is an estimate.
 
-8 Known limits
+8 Spare cells and metal-only changes
+====================================
+
+Both levels carry groups of spare cells in their base layers (Hawkshead-PoS
+specification, section 15). Each group holds two scan flops, XOR and XNOR,
+NAND2, NOR2, AOI and OAI gates, inverters and buffers, with every input on
+the group's tie net and every output open. The cells are named
+``spare_gNNN_`` by group, and ``views/LEVEL/LEVEL.spares.txt`` lists each
+group with its place and the distance from the logic to the groups that can
+build each planned kind of change.
+
+A change in metal only starts from the level's routed database of release
+1.2 (``make base``, ``build/base/LEVEL/``), whose files must match the sums
+in ``views/LEVEL/LEVEL.base.sha256``. It takes the nearest groups that hold
+the cells it needs, disconnects their inputs from the tie net, joins them
+into the new nets, and routes the touched nets again. It moves, adds and
+resizes no cell, so the base layers and the fill stay as they are. A spare
+flop's clock pin joins the nearest leaf net of its clock domain, and the
+change re-times that leaf's paths, which come about 2 ps later at SS.
+A spare flop left off the scan chains loses the scan test of the logic
+that only it reaches, or the change stitches it into a chain of the same
+leaf.
+
+A change inside ``pos_slice`` changes the partition, so all four instances
+``u_slice0`` to ``u_slice3`` change alike, and the slice's LEF, timing
+views and GDS are delivered again. A change that needs a new port of the
+slice or of the top is not a metal-only change for this release.
+
+9 Known limits
 ==============
 
 The following items are open or rest on estimates.

@@ -964,6 +964,70 @@ flow's own extraction read the ports' hold 3 to 4 ps better than sign-off
 Flat timing read the slice's own paths up to 0.5 ps worse than the slice
 alone (run r11), so the 7 ps keep the +5 ps that each level holds at FF.
 
+12.11 Spare cells
+-----------------
+
+The reach of a kind of change is the distance at which its new nets still
+meet setup at SS. The wires of a change may use M2 to M5, whose extraction
+rules give 19 to 46 ohm/um and 0.15 to 0.19 fF/um. The figures below take
+32 ohm/um and 0.18 fF/um. The drives at SS were timed in OpenSTA on the
+kit's SS Liberty, with a 20 ps input slew, as the rise of the delay per fF
+of load.
+
+==========================  ================  ================================
+Cell                        Delay per fF, SS  Delay at one input's load, about
+==========================  ================  ================================
+``NAND2xp5``                9.4 ps            26 ps
+``INVx1``                   6.1 ps            23 ps
+``XOR2xp5``                 12.8 ps           48 ps
+``BUFx2``                   3.4 ps            43 ps
+``BUFx4``                   1.9 ps            51 ps
+==========================  ================  ================================
+
+A gate taken from a group at a distance d from the net that it joins adds
+two wires of about d: the net's driver loads 0.18 d fF more, and the spare
+drives 0.18 d fF back. With an ``INVx1``-like driver and a ``NAND2xp5``
+spare, the wires add (6.1 + 9.4) x 0.18 x d, about 2.8 ps per um, and
+about 0.006 d squared ps of wire resistance. At 24 um that is 70 ps, and
+with the gate's own 26 ps about 96 ps. A change of one group therefore
+keeps the specification's +62.5 ps at SS on every path that had 160 ps or
+more before it. In the sign-off of run r27, 97.9% of the slice's
+16,977 register endpoints had at least 160 ps at SS. The paths with less
+are the SRAM and allocate paths (worst +94 ps). A change there drives its
+long wire with the group's ``BUFx4f``, or takes a group at a third of the
+distance, and the groups placed at the allocate and tracker logic serve
+them.
+
+A 16-bit counter takes eight groups. Its longest path runs from a flop
+through the carry of 16 two-input gates (about 30 ps each at SS), an XOR
+and the reset gate into a flop: about 650 ps of cells with the flop's own
+times. The cycle less the 37.5 ps of setup uncertainty and the 62.5-ps
+floor leaves 1,150 ps, so about 500 ps remain for the carry's wires. A
+``NAND2xp5`` hop costs about 1.7 ps per um, which allows about 290 um of
+hops. A carry that visits eight groups within a reach R, nearest first,
+travels at most about 4R, so R may be up to about 72 um. The plan takes
+64 um.
+
+The grid's pitch was set to the smallest number of groups that met every
+reach in the slice. Trial placements at the first placed slice of run r27
+gave 48 groups at a pitch of 21.6 um, 45 at 23.76 um and 50 at 25.92 um,
+where the counter then needed more groups in the corners. The slice took
+23.76 um, and the top the same. The top's logic lies in bands, strips and
+channels 12 to 60 um wide, so the groups within a counter's reach line up
+along a band, and the reach adds 28 groups there.
+
+A group adds 2.23 um2. The 47 groups of the slice add 105 um2, or 0.64% of
+its 16,460-um2 core, to the 53.01% of release 1.1, which leaves the slice
+under 54% without a larger outline. It routes at 53.5% (run r27), because
+the repairs and the tree took fewer cells around the groups.
+
+The review of this plan timed both derivations with slews propagated and
+found them optimistic (Hawkshead-PoS design review, DR-26 and DR-27). A
+one-group change at 24 um adds 118 to 172 ps, so it keeps the floor only
+on paths of about 235 ps or more. A counter on ``core_clk`` over the
+nearest eight groups of the grid misses setup, and needs its groups
+abutted. Both are open.
+
 13 Cell list
 ============
 
@@ -1078,3 +1142,170 @@ The RTL is frozen at commit 1bc76e2, the last change to rtl/, which the first
 whole sign-off runs of both levels did not ask to change. From freeze on, an
 RTL change needs a reason from a report, a review or a failing test, and
 line and branch coverage run in continuous integration with the bench.
+
+15 Spare cells
+==============
+
+Both levels carry groups of spare cells, so that a change found after the
+base layers are made can be built in metal only. The spares are placed
+with the logic, tied off and kept from every repair of the flow. The plan
+is ``flow/spares.plan``, and its derivation is given in section 12.11.
+
+15.1 Groups
+-----------
+
+Every group holds the cells below, all RVT from the restricted list and
+all of types that the level's own netlist uses. The design's registers are
+``SDFHx1`` scan flops with a synchronous reset built in front of ``D``, so
+the spare flop is the same cell and a reset takes one of the group's gates.
+The kit has no mux cell, and synthesis builds the design's muxes from
+``OAI22`` and ``AOI22``, so those serve as the group's muxes. No spare flop
+is SLVT.
+
+=========================  =====  ======  ============================================
+Cell                       Count  Class   Use in a change
+=========================  =====  ======  ============================================
+``SDFHx1_ASAP7_75t_R``     2      flop    register bit, counter bit
+``XOR2xp5_ASAP7_75t_R``    1      xor     counter bit, compare
+``XNOR2xp5_ASAP7_75t_R``   1      xor     counter bit, compare
+``NAND2xp5_ASAP7_75t_R``   3      nand    enable, qualifier, carry
+``NOR2xp67_ASAP7_75t_R``   3      nor     synchronous reset, qualifier, carry
+``AOI21xp5_ASAP7_75t_R``   1      aoi     condition with an override
+``OAI21xp5_ASAP7_75t_R``   1      aoi     condition with an override
+``AOI22xp5_ASAP7_75t_R``   1      aoi     read-data bit-slice, mux
+``OAI22xp5_ASAP7_75t_R``   1      aoi     write-enable mux
+``INVx1_ASAP7_75t_R``      4      inv     inverted condition, polarity
+``BUFx2_ASAP7_75t_R``      2      buf     hold fix
+``BUFx4f_ASAP7_75t_R``     1      buf     setup fix on a long net
+``TIELOx1_ASAP7_75t_R``    1      tie     holds every input of the group low
+=========================  =====  ======  ============================================
+
+A group has 22 cells and 2.23 um2. Its cells carry the prefix
+``spare_gNNN_`` with the group's number, followed by the class and an
+index (``spare_g012_nand2``). Every input, clock pins included, is on the
+group's tie net ``spare_gNNN_low``, and every output is left open. The
+spares are ``dont_touch``, so repair, resizing and the tree builder neither
+remove nor use them. Their clock pins are tied, so they are no sinks of the
+tree.
+
+15.2 Kinds of change
+--------------------
+
+The plan is sized for the changes below, taken from this design. Each
+kind needs the cells listed, and the groups that one change takes follow
+from the group's scarcest class. The reach is the distance within which
+the groups must hold those cells for every logic cell of the level.
+
+==============  ==============================================  =======================================  ======  ========
+Kind            Example in this design                          Cells                                    Groups  Reach
+==============  ==============================================  =======================================  ======  ========
+register bit    a bit added to the Lite CONTROL register or a   1 flop, 2 AOI/OAI (write mux and          1       24 um
+                control flag of the slice, with its read-data   read-data term), 1 NAND2, 1 NOR2
+                bit-slice                                       (reset), 2 INV
+counter         a saturating 16-bit event counter               16 flops, 16 XOR/XNOR, 24 NAND2,          8       64 um
+                (``stat_`` or a Lite counter)                   23 NOR2 (carry, reset, saturation), 8
+                                                                INV
+qualifier       an enable on a register, a qualifier on a       1 NAND2, 1 NOR2, 1 AOI/OAI, 1 INV         1       24 um
+                handshake or an arbiter request, or an
+                inverted condition
+buffer fix      a hold or setup fix of up to three buffer       2 ``BUFx2``, 1 ``BUFx4f``                1       24 um
+                stages at an endpoint
+==============  ==============================================  =======================================  ======  ========
+
+A counter read through the Lite port also takes one register-bit
+bit-slice per bit read.
+
+15.3 Placement
+--------------
+
+A stage of the flow places the groups after global placement
+(``flow/scripts/spares.tcl``, the ``POST_GLOBAL_PLACE_TCL`` hook), and
+detailed placement then legalizes them with the logic. Groups go to the
+places below, in this order.
+
+1. Two groups at each unit where changes are likeliest, at the logic cell
+   nearest the mean place of the unit's named cells (``SPARE_HOTSPOTS`` of
+   each level's ``config.mk``).
+2. One group in each square of a 23.76 um grid that holds logic, at the
+   logic cell nearest the square's mean.
+3. While a logic cell lies beyond a kind's reach less a margin of 2 um for
+   legalization, one more group near it.
+
+Groups keep 2 um away from the blockages, so that the bands beside the
+SRAM pins stay free for the SRAM hold buffers. A logic cell that no free
+place reaches takes a group on itself. At the top these are the
+pass-through repeaters in the channels between the slices, which lie
+under soft blockages. Every logic cell counts for the reach.
+
+=================  ===============================================================================
+Level              Units where changes are likeliest
+=================  ===============================================================================
+``pos_slice``      allocate and lookup (``u_match_table``); tracker and retire (``u_tracker``,
+                   ``u_retire``, ``u_link_queue``)
+``hawkshead_pos``  Lite registers (``u_lite_regs``, ``u_lite_slave``); memory port (``u_memory``);
+                   response merge (``u_response0``, ``u_response1``)
+=================  ===============================================================================
+
+The groups of each level are counted below from its spare report
+(run r27, the slice's kept layout and the top's last one). The shares are of the level's
+standard cells without taps, fill and decap.
+
+=================  ======  =========  ==============  ===============  ===============
+Level              Groups  Cells      Area (um2)      Share of cells   Share of area
+=================  ======  =========  ==============  ===============  ===============
+``pos_slice``      47      1,034      104.8           3.2%             2.1%
+``hawkshead_pos``  240     5,280      535.4           10.3%            7.0%
+=================  ======  =========  ==============  ===============  ===============
+
+The picture below shows the routed slice of run r27 with its groups in red
+(``make picture``).
+
+.. image:: images/pos_slice_spares.png
+   :width: 240
+
+The spares count toward utilization, the cell list and the SLVT share like
+every other cell. The slice routes at 53.5% (run r27), within the 54% of
+the specification and the outline of section 12.1.
+
+15.4 Clock and scan of a spare flop
+-----------------------------------
+
+A spare flop's clock pin is tied low, so the flop is no sink of the tree,
+draws no clock power and needs no skew budget. A change that uses it joins
+its clock pin to the nearest leaf net of its domain in metal. In the
+routed slice of run r27, the 427 leaves of ``core_clk`` drive 1 to 33
+sinks (median 19), and 290 of them drive fewer than 24. A leaf of 28 sinks
+or fewer has room for one more, since the tree builder itself made leaves
+of 33. One more sink adds about 2.4 fF (the clock pin and about 10 um of
+wire), which makes that leaf about 2 ps later at SS and 1 ps at FF, inside
+the hold margin of each level (section 12.10). The change then re-times
+the paths of that leaf. At TT a used spare flop on ``core_clk`` draws about
+1.85 uW (0.9 uW in its clock pin from the kit's Liberty, 0.94 uW in the
+2.4 fF that it adds to the leaf), or about 30 uW for a 16-bit counter.
+
+The spare flops are off the scan chains, with ``SI`` and ``SE`` tied low.
+The floorplan check counts them apart and requires every other scan flop
+on a chain. A change that leaves its flop off the chains loses the scan
+test of the flop and of the logic that only it observes or controls: up to
+about 90 cells for a counter, or 0.3% of the slice's cells. A change that
+keeps the coverage stitches its flop into a chain in metal: it cuts the hop
+between two chained flops on the same leaf near the group, joins ``SI`` to
+the first one's ``QN`` and its own ``QN`` to the second one's ``SI``, and
+ties ``SE`` to that leaf's ``scan_en`` net. The scan shift simulation takes
+each chain's length and parity from the stitched netlist, so it checks the
+longer chain without a change.
+
+15.5 Metal-only changes
+-----------------------
+
+The routed database of each level is kept as the start of a later change
+(``make base``): ``build/base/LEVEL/LEVEL.odb``, with its DEF, netlist and
+GDS beside it. A change of function goes in as a patch applied to a copy
+of the RTL, so rtl/ and flow/ keep release 1.2's content and build the
+start again byte for byte. ``make base`` compares each file with the sums
+in ``views/LEVEL/LEVEL.base.sha256``, and ``make signoff`` runs it. The
+change itself is a script on that database. It moves no cell and adds
+none, so that sign-off's frozen check on the base layers holds. It
+disconnects the spares' inputs from their tie nets, joins the spares into
+the nets of the change and routes the touched nets again. A change inside
+the slice changes the partition, so all four instances change alike.

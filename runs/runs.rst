@@ -56,6 +56,8 @@ r25  release runs of 1.1         sign-off   +86.4 /     0    +6.0 /     0       
                                             +132.9           +6.3                 0    114,315
 r26  make signoff, release 1.1   sign-off   +86.4 /     0    +6.0 /     0         0 /  16,460 /
                                             +132.9           +6.3                 0    114,315
+r27  spares, ECO by corner       sign-off   +94.3 /     0    +7.5 /     0         0 /  16,460 /
+                                            --               --                   --   114,315
 ===  ==========================  =========  ==========  ===  =========  ========  ===  ================
 
 Where two figures stand in one cell, the first is ``pos_slice`` and the
@@ -107,3 +109,4 @@ figures that later runs are compared with.
 * r24: scan chains by clock leaf, and the trees checked (r24_scan_by_leaf.rst)
 * r25: release runs of 1.1 (r25_release.rst)
 * r26: make signoff from a clean checkout of release 1.1 (r26_make_signoff.rst)
+* r27: spare groups placed, and the routed ECO timed one corner at a time (r27_spare_cells.rst)
