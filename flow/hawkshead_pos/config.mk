@@ -87,14 +87,12 @@ export POST_RESIZE_TCL               = $(FLOW_DIR)/scripts/repair_placed.tcl
 export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/scripts/write_placed.tcl
 
 # Spare groups by the plan of specification section 15, placed once the
-# logic has its places, with a pair at each unit where changes are likeliest
+# logic has its places, with a tile at each unit where changes are
+# likeliest. The repair stages add groups for the buffers that they place.
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/spares.tcl
 export SPARE_PLAN            = $(FLOW_DIR)/spares.plan
 export SPARE_HOTSPOTS        = lite:u_lite_regs.*,u_lite_slave.* memory:u_memory.* response0:u_response0.* response1:u_response1.*
 
-# Setup repair at the top moved a cell 6.3 um from its place at global
-# placement, beyond the plan's 2 um (run r27), so the top keeps 8 um.
-export SPARE_MARGIN          = 8.0
 export SCAN_BAND_HEIGHT              = 8.64
 export IMAGE_RESOLUTION              = 0.25
 

@@ -79,8 +79,10 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/scripts/write_placed.tcl
 
 # Spare groups by the plan of specification section 15, placed once the
-# logic has its places, with a pair at each unit where changes are likeliest
+# logic has its places, with a tile at each unit where changes are
+# likeliest. The repair stages add groups for the buffers that they place.
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/spares.tcl
+export POST_RESIZE_TCL       = $(FLOW_DIR)/scripts/spares.tcl
 export SPARE_PLAN            = $(FLOW_DIR)/spares.plan
 export SPARE_HOTSPOTS        = allocate:u_match_table.* tracker:u_tracker.*,u_retire.*,u_link_queue.*
 export SCAN_BAND_HEIGHT              = 4.32

@@ -626,6 +626,11 @@ unset_dont_use $::env(HOLD_DELAY_CELLS)
 repair_timing_helper -hold
 set_dont_use $::env(HOLD_DELAY_CELLS)
 
+# Spare groups for repair buffers placed beyond reach
+if { [info exists ::env(SPARE_PLAN)] } {
+  source $::env(FLOW_DIR)/scripts/spares.tcl
+}
+
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -7,3 +7,6 @@
 # placed timing shows what the floorplan allows.
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -verbose
+
+# Spare groups for repair buffers placed beyond reach
+source $::env(FLOW_DIR)/scripts/spares.tcl
