@@ -39,6 +39,10 @@ test-spare-report:
 	@cmp -s $(SPARE_TEST_DIR)/pass.first.txt $(SPARE_TEST_DIR)/pass.txt \
 	  || { echo "pass: two runs differ"; exit 1; }
 	@echo "pass: $$(tail -n 1 $(SPARE_TEST_DIR)/pass.txt)"
+	@$(call spare_case_report,tiles,pass,$(SPARE_CASE_DIR)/tiles.plan) \
+	  || { echo "tiles: failed on a good input"; cat $(SPARE_TEST_DIR)/tiles.txt; exit 1; }
+	@grep -q -x 'FIGURE tiles_spare_reach_pair_um 14.34' $(SPARE_TEST_DIR)/tiles.txt
+	@echo "tiles: $$(tail -n 1 $(SPARE_TEST_DIR)/tiles.txt)"
 	$(call spare_bad_case,far_cell,far_cell,$(SPARE_CASE_PLAN),gate reaches 21.54 um at u_core/far_and)
 	$(call spare_bad_case,foreign_spare,foreign_spare,$(SPARE_CASE_PLAN),which the plan does not list)
 	$(call spare_bad_case,unplaced,unplaced,$(SPARE_CASE_PLAN),component u_core/and_0 is not placed)
@@ -47,6 +51,7 @@ test-spare-report:
 	$(call spare_bad_case,unparsed_line,unparsed_line,$(SPARE_CASE_PLAN),unparsed component)
 	$(call spare_bad_case,truncated,truncated,$(SPARE_CASE_PLAN),the file is cut short)
 	$(call spare_bad_case,malformed_plan,pass,$(SPARE_CASE_DIR)/malformed.plan,unparsed term nand1 of kind pair)
-	@echo "spare report cases: 1 passed, 8 failed as expected"
+	$(call spare_bad_case,tiles_apart,pass,$(SPARE_CASE_DIR)/tiles_apart.plan,pair has no tile of 2 groups within 2.00 um)
+	@echo "spare report cases: 2 passed, 9 failed as expected"
 
 .PHONY: test-spare-report

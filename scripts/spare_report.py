@@ -18,7 +18,7 @@ TIE_CLASS = "tie"
 SPARE_NAME = re.compile(r"(spare_g(\d+))_\S+$")
 
 # Side of the squares that logic cells are gathered in, in um
-TILE = 4.0
+SQUARE = 4.0
 
 
 class InputError(Exception):
@@ -40,7 +40,7 @@ def positive_number(text, where, kind):
 
 
 def read_plan(path):
-    plan = {"classes": [], "per_group": {}, "class_of": {}, "tie": None, "kinds": []}
+    plan = {"classes": [], "per_group": {}, "class_of": {}, "tie": None, "kinds": [], "tiles": {}}
     try:
         stream = open(path)
     except OSError as error:
@@ -81,6 +81,10 @@ def read_plan(path):
                     needs[parts[0]] = positive_number(parts[1], where, int)
                 plan["kinds"].append({"name": name, "reach": positive_number(words[2], where, float),
                                       "needs": needs, "where": where})
+            elif keyword == "tile" and len(words) == 3:
+                if words[1] in plan["tiles"]:
+                    raise InputError(f"{where}: kind {words[1]} has a second tile line")
+                plan["tiles"][words[1]] = (positive_number(words[2], where, float), where)
             else:
                 raise InputError(f"{where}: unparsed plan line: {line.strip()}")
 
@@ -98,9 +102,16 @@ def read_plan(path):
                 raise InputError(f"{kind['where']}: kind {kind['name']} needs class {name}, "
                                  "which no group cell has")
 
-    # Fewest groups that one change needs, from the scarcest class
+    names = [kind["name"] for kind in plan["kinds"]]
+    for name, (span, where) in plan["tiles"].items():
+        if name not in names:
+            raise InputError(f"{where}: tile line for kind {name}, which the plan does not list")
+
+    # Fewest groups that one change needs, from the scarcest class. A
+    # kind with a tile line is built from the groups of one tile.
     for kind in plan["kinds"]:
         kind["groups"] = max(-(-count // plan["per_group"][name]) for name, count in kind["needs"].items())
+        kind["span"] = plan["tiles"][kind["name"]][0] if kind["name"] in plan["tiles"] else None
     plan["class_of"][plan["tie"]] = TIE_CLASS
     return plan
 
@@ -341,16 +352,16 @@ def kind_reaches(logic, groups, needs):
     supplies = [tuple(group["classes"].get(name, 0) for name in classes) for group in groups]
     places = [(group["x"], group["y"]) for group in groups]
 
-    tiles = {}
+    squares = {}
     for index, (x, y, _) in enumerate(logic):
-        tiles.setdefault((int(x // TILE), int(y // TILE)), []).append(index)
+        squares.setdefault((int(x // SQUARE), int(y // SQUARE)), []).append(index)
 
     # Within a square, every cell's reach is at most the reach taken with
     # each group at its farthest corner. Groups nearer than that bound at
     # their nearest point are the only ones that can count, so each cell
     # sorts just those.
     reaches = [0.0] * len(logic)
-    for members in tiles.values():
+    for members in squares.values():
         low_x = min(logic[index][0] for index in members)
         high_x = max(logic[index][0] for index in members)
         low_y = min(logic[index][1] for index in members)
@@ -370,6 +381,18 @@ def kind_reaches(logic, groups, needs):
             distances = [abs(group_x - x) + abs(group_y - y) for group_x, group_y in candidate_places]
             reaches[index] = reach_of(distances, candidate_supplies, wanted)
     return reaches
+
+
+def tile_groups(groups, size, span):
+    """Groups with at least size groups, themselves included, within span
+    um of their centre: the groups of the level's tiles."""
+    members = []
+    for group in groups:
+        near = sum(1 for other in groups
+                   if abs(other["x"] - group["x"]) + abs(other["y"] - group["y"]) <= span)
+        if near >= size:
+            members.append(group)
+    return members
 
 
 def nearest_rank(values, percent):
@@ -425,11 +448,21 @@ def report(args, plan, logic, groups, counts):
         lines += table(rows, [False] + [True] * (len(columns) + 3))
 
     lines += ["", "Kinds"]
-    rows = [["kind", "reach um", "groups", "largest um", "p99 um", "cell at largest", "result"]]
+    rows = [["kind", "reach um", "groups", "built in", "largest um", "p99 um", "cell at largest", "result"]]
     figures = []
     for kind in plan["kinds"]:
-        row = [kind["name"], f"{kind['reach']:.2f}", str(kind["groups"])]
-        totals = {name: sum(group["classes"].get(name, 0) for group in groups) for name in kind["needs"]}
+        built_in = "groups"
+        usable = groups
+        if kind["span"] is not None:
+            built_in = f"tile of {kind['span']:.2f} um"
+            usable = tile_groups(groups, kind["groups"], kind["span"])
+        row = [kind["name"], f"{kind['reach']:.2f}", str(kind["groups"]), built_in]
+        if groups and not usable:
+            failures.append(f"{kind['name']} has no tile of {kind['groups']} groups within "
+                            f"{kind['span']:.2f} um")
+            rows.append(row + ["-", "-", "-", "FAIL"])
+            continue
+        totals = {name: sum(group["classes"].get(name, 0) for group in usable) for name in kind["needs"]}
         short = [name for name, count in kind["needs"].items() if totals[name] < count]
         if not groups or not logic:
             rows.append(row + ["-", "-", "-", "FAIL"])
@@ -439,7 +472,7 @@ def report(args, plan, logic, groups, counts):
                             + ", ".join(f"{name} {totals[name]} of {kind['needs'][name]}" for name in short))
             rows.append(row + ["-", "-", "-", "FAIL"])
             continue
-        reaches = kind_reaches(logic, groups, kind["needs"])
+        reaches = kind_reaches(logic, usable, kind["needs"])
         largest = max(range(len(reaches)), key=lambda index: (reaches[index], -index))
         verdict = "PASS" if reaches[largest] <= kind["reach"] else "FAIL"
         if verdict == "FAIL":
@@ -448,7 +481,7 @@ def report(args, plan, logic, groups, counts):
         rows.append(row + [f"{reaches[largest]:.2f}", f"{nearest_rank(reaches, 99):.2f}",
                            logic[largest][2], verdict])
         figures.append(f"FIGURE {args.level}_spare_reach_{kind['name']}_um {reaches[largest]:.2f}")
-    lines += table(rows, [False, True, True, True, True, False, False])
+    lines += table(rows, [False, True, True, False, True, True, False, False])
 
     if failures:
         lines += ["", "Failures"] + [f"  {failure}" for failure in failures]
