@@ -189,6 +189,13 @@ $(call layout_work,$(1))/reports/asap7/$(1)/base/$(1)_spares.png: $(call layout_
 	cd $$(@D) && convert $(1)_spares_cells.png \( +clone -fill '#ff2020' -colorize 100 \) \
 	  $(1)_spares_mask.png -composite $(1)_spares.png
 
+# Delays of changes built from the spares, timed at SS on the placed
+# layout, from which the plan's reaches are derived
+build/$(1)/spare_timing.txt: $(call layout_results,$(1))/3_place.odb $(FLOW_DIR)/scripts/spare_timing.tcl
+	$$(call layout_script,$(1),$(FLOW_DIR)/scripts/spare_timing.tcl) \
+	  SPARE_TIMING_DB=$(call layout_results,$(1))/3_place.odb SPARE_TIMING_SDC=$(abspath $($(1)_SDC)) \
+	  SPARE_TIMING_FLOOR=62.5 SPARE_TIMING_OUT=$(CURDIR)/$$@
+
 # Floorplan, scan and placement targets held on the routed layout, with
 # the functional constraints as sign-off reads them
 check-routed-$(1): $(call layout_results,$(1))/6_final.gds
@@ -198,7 +205,8 @@ check-routed-$(1): $(call layout_results,$(1))/6_final.gds
 	$$(call layout_script,$(1),$(CURDIR)/scripts/check_floorplan.tcl) \
 	  CHECK_ODB=$(call layout_results,$(1))/6_final.odb RUN_LOG_NAME_STEM=check_floorplan_routed
 
-.PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1) check-routed-$(1) spares-picture-$(1)
+.PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1) check-routed-$(1) spares-picture-$(1) spare-timing-$(1)
+spare-timing-$(1): build/$(1)/spare_timing.txt
 spares-picture-$(1): $(call layout_work,$(1))/reports/asap7/$(1)/base/$(1)_spares.png
 cts-$(1): $(call layout_results,$(1))/4_cts.odb
 grt-$(1): $(call layout_results,$(1))/5_1_grt.odb
