@@ -27,6 +27,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # database then gives each endpoint under its own margin one delay cell.
 export HOLD_SLACK_MARGIN = -0.5
 
+# Setup slack at SS in ps that a hold buffer of the tree stage must leave,
+# the specification's floor
+export HOLD_SETUP_MARGIN = 62.5
+
 # Delay cells are freed for hold repair alone.
 export HOLD_DELAY_CELLS = HB*_ASAP7_75t_R HB*_ASAP7_75t_L
 

@@ -9,6 +9,11 @@
 # Layers come from the routing section of config.mk.
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
+# Repair at global routing works to the specification's setup floor, so
+# that its hold buffers take no path below it. At zero, one went in on the
+# write buffer's data-ready input, and sign-off read +47.8 ps (run r28).
+do-5_1_grt: export SETUP_SLACK_MARGIN = 62.5
+
 # ----------------------------------------------------------------------------
 # ECO on the routed database
 # ----------------------------------------------------------------------------

@@ -622,8 +622,12 @@ if { [info exists ::env(SCAN_CHAINS)] } {
 repair_timing_helper -setup
 
 # Delay cells serve hold alone. Setup repair would use them as slow buffers.
+# Hold buffers may not take a path below the setup floor. One at the root
+# of the write buffer's output enable took 62 ps from an input path, which
+# sign-off then read at +47.8 ps (run r28). Endpoints left short of hold
+# get their delay cells from the routed ECO, in front of the register.
 unset_dont_use $::env(HOLD_DELAY_CELLS)
-repair_timing_helper -hold
+repair_timing_helper -hold -setup_margin $::env(HOLD_SETUP_MARGIN)
 set_dont_use $::env(HOLD_DELAY_CELLS)
 
 # Spare groups for repair buffers placed beyond reach
