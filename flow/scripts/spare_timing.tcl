@@ -355,19 +355,26 @@ say [format "  arrival at D %.1f ps, setup slack %.1f ps at SS" [arrival [$captu
 
 # The counter's enable is registered in the tile. It comes from a register
 # of the level through the BUFx4f of the groups on its way, one hop at most
-# 36 um (a diagonal of the grid), and the register farthest from the tile
-# is taken.
+# 36 um (a diagonal of the grid) where logic lies, and the register of the
+# tile's clock farthest from the tile is taken.
+set enable_flop [lindex $flops 1]
+proc clock_of { pin_name } {
+  return [lsort [lmap clock [get_property [get_pins $pin_name] clocks] { get_property $clock full_name }]]
+}
+set tile_clock [clock_of [$enable_flop getName]/CLK]
 set far ""
 set far_distance -1
 foreach entry $registers {
   lassign $entry register net place
   set d [distance $place $tile_place]
+  if { $d <= $far_distance || [clock_of [$register getName]/CLK] ne $tile_clock } {
+    continue
+  }
   if { $d > $far_distance } {
     set far $register
     set far_distance $d
   }
 }
-set enable_flop [lindex $flops 1]
 set hop_net ""
 foreach iterm [$far getITerms] {
   if { [[$iterm getMTerm] getName] eq "QN" } {
@@ -392,8 +399,22 @@ while { [distance $here $tile_place] > $hop } {
       set best_left $left
     }
   }
+  # Over a macro, such as a slice at the top, the hop goes on to the
+  # nearest group beyond it.
   if { $best eq "" } {
-    error "no group within $hop um of [format {%.1f %.1f} {*}$here] on the way to the tile"
+    set best_hop 1e30
+    dict for {number place} $group_place {
+      if { $number in $used_groups || [distance $place $tile_place] >= [distance $here $tile_place] } {
+        continue
+      }
+      if { [distance $here $place] < $best_hop } {
+        set best $number
+        set best_hop [distance $here $place]
+      }
+    }
+  }
+  if { $best eq "" } {
+    error "no group between [format {%.1f %.1f} {*}$here] and the tile"
   }
   set longest [expr {max($longest, [distance $here [dict get $group_place $best]])}]
   lappend used_groups $best
