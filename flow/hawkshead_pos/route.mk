@@ -19,10 +19,6 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 # to 18 ps (run r22), where the ECO mends such a miss with one or two.
 do-5_1_grt: export HOLD_SLACK_MARGIN = -25
 
-# As in the slice, repair at global routing works to the specification's
-# setup floor, so that its hold buffers take no path below it.
-do-5_1_grt: export SETUP_SLACK_MARGIN = 62.5
-
 # ----------------------------------------------------------------------------
 # ECO on the routed database
 # ----------------------------------------------------------------------------

@@ -9,10 +9,12 @@
 # Layers come from the routing section of config.mk.
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
-# Repair at global routing works to the specification's setup floor, so
-# that its hold buffers take no path below it. At zero, one went in on the
-# write buffer's data-ready input, and sign-off read +47.8 ps (run r28).
-do-5_1_grt: export SETUP_SLACK_MARGIN = 62.5
+# Hold repair at global routing mends only misses beyond 25 ps, as at the
+# top, and the routed ECO puts a delay cell in front of each register left
+# under its margin. Repaired to zero here, a hold buffer went in on the
+# write buffer's data-ready input, shared by its 256 data registers, and
+# sign-off read +47.8 ps of setup at SS (run r28).
+do-5_1_grt: export HOLD_SLACK_MARGIN = -25
 
 # ----------------------------------------------------------------------------
 # ECO on the routed database
