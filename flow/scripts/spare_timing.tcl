@@ -129,8 +129,8 @@ estimate_parasitics -placement
 
 # A qualifier at distance d puts a group's NAND2 and INV between an
 # endpoint's net and its register: the net runs d to the group and the
-# change runs d back. Each register takes the group nearest the distance
-# asked for, and each group serves one register of a round.
+# change runs d back. Each sampled register takes a group within 3 um of
+# the distance asked for.
 set registers {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -150,7 +150,8 @@ foreach inst [$block getInsts] {
 }
 
 # Registers whose paths keep the floor with the change: the slack that
-# they need is the floor and the most that the change added.
+# they need is the floor and the most that the change added. Kept is the
+# share of the sampled registers whose own path kept the floor.
 set floor $::env(SPARE_TIMING_FLOOR)
 set slacks {}
 foreach entry $registers {
@@ -158,13 +159,16 @@ foreach entry $registers {
 }
 
 say "qualifier (NAND2xp5 and INVx1) between a register's D net and its D pin, at SS"
-say [format "  %-10s  %9s  %13s  %13s  %13s  %13s  %9s" "distance" "registers" "added, least" "added, median" \
-  "added, most" "slack needed" "share"]
+say [format "  %-10s  %9s  %13s  %13s  %13s  %13s  %9s  %9s" "distance" "registers" "added, least" "added, median" \
+  "added, most" "slack needed" "share" "kept"]
 foreach target {0 8 16 24 32} {
+
+  # Each group serves up to three registers of a round, one with each of
+  # its NAND2 and INV pairs.
   set used [dict create]
   set edits {}
-  set step [expr {max(1, [llength $registers] / 400)}]
-  for { set i 0 } { $i < [llength $registers] && [llength $edits] < 40 } { incr i $step } {
+  set step [expr {max(1, [llength $registers] / 1000)}]
+  for { set i 0 } { $i < [llength $registers] && [llength $edits] < 150 } { incr i $step } {
     lassign [lindex $registers $i] register net place
     if { [dict exists $used net:[$net getName]] } {
       continue
@@ -172,7 +176,7 @@ foreach target {0 8 16 24 32} {
     set best ""
     set best_error 3.0
     dict for {number group} $group_place {
-      if { [dict exists $used $number] || $number in $::tile_groups } {
+      if { ([dict exists $used $number] && [dict get $used $number] >= 3) || $number in $::tile_groups } {
         continue
       }
       set error [expr {abs([distance $place $group] - $target)}]
@@ -184,15 +188,16 @@ foreach target {0 8 16 24 32} {
     if { $best eq "" } {
       continue
     }
-    dict set used $best 1
+    set pair [expr {[dict exists $used $best] ? [dict get $used $best] : 0}]
+    dict set used $best [expr {$pair + 1}]
     dict set used net:[$net getName] 1
-    lappend edits [list $register $net $best [setup_slack [$register getName]/D]]
+    lappend edits [list $register $net $best $pair [setup_slack [$register getName]/D]]
   }
 
   foreach edit $edits {
-    lassign $edit register net number before
-    set nand [spare $number nand0]
-    set inv  [spare $number inv0]
+    lassign $edit register net number pair before
+    set nand [spare $number nand$pair]
+    set inv  [spare $number inv$pair]
     join_pin $nand A $net
     join_pin $nand B $net
     set middle [output_net $nand Y]
@@ -203,9 +208,26 @@ foreach target {0 8 16 24 32} {
   estimate_parasitics -placement
 
   set added {}
+  set kept 0
+  set most ""
+  set most_added -1e30
   foreach edit $edits {
-    lassign $edit register net number before
-    lappend added [expr {$before - [setup_slack [$register getName]/D]}]
+    lassign $edit register net number pair before
+    set after [setup_slack [$register getName]/D]
+    set delay [expr {$before - $after}]
+    lappend added $delay
+    if { $after >= $floor } {
+      incr kept
+    }
+    if { $delay > $most_added } {
+      set most_added $delay
+      set most [list [$register getName] $number $before]
+    }
+  }
+  if { $most ne "" } {
+    lassign $most most_name most_group most_before
+    puts [format "Spare timing: at %d um most added at %s (group %d, %.1f ps before)" $target $most_name $most_group $most_before]
+    report_checks -to [get_pins $most_name/D] -fields {slew cap fanout} -digits 1
   }
   if { [llength $added] } {
     set sorted [lsort -real $added]
@@ -216,21 +238,22 @@ foreach target {0 8 16 24 32} {
         incr enough
       }
     }
-    say [format "  %7d um  %9d  %10.1f ps  %10.1f ps  %10.1f ps  %10.1f ps  %8.1f%%" $target [llength $added] \
-      [lindex $sorted 0] [median $added] [lindex $sorted end] $needed [expr {100.0 * $enough / [llength $slacks]}]]
+    say [format "  %7d um  %9d  %10.1f ps  %10.1f ps  %10.1f ps  %10.1f ps  %8.1f%%  %8.1f%%" $target [llength $added] \
+      [lindex $sorted 0] [median $added] [lindex $sorted end] $needed [expr {100.0 * $enough / [llength $slacks]}] \
+      [expr {100.0 * $kept / [llength $added]}]]
   }
 
   # Back to the tie nets
   foreach edit $edits {
-    lassign $edit register net number before
+    lassign $edit register net number pair before
     set low [dict get $tie_of $number]
-    foreach {cell pin} {nand0 A nand0 B inv0 A} {
+    foreach {cell pin} [list nand$pair A nand$pair B inv$pair A] {
       join_pin [spare $number $cell] $pin $low
     }
     set qualified [[$register findITerm D] getNet]
-    set middle [[[spare $number nand0] findITerm Y] getNet]
+    set middle [[[spare $number nand$pair] findITerm Y] getNet]
     join_pin $register D $net
-    foreach {cell pin} {nand0 Y inv0 Y} {
+    foreach {cell pin} [list nand$pair Y inv$pair Y] {
       [[spare $number $cell] findITerm $pin] disconnect
     }
     odb::dbNet_destroy $qualified
