@@ -428,10 +428,10 @@ all: kit synth cells
 
 # Small copies of the routed pictures of both levels, committed for the
 # README, and of the spare groups on the placed cells
-ROUTED_TOP_PICTURE   = build/hawkshead_pos/flow/reports/asap7/hawkshead_pos/base/hawkshead_pos_routed.png
-ROUTED_SLICE_PICTURE = build/pos_slice/flow/reports/asap7/pos_slice/base/pos_slice_routed.png
-SPARES_TOP_PICTURE   = build/hawkshead_pos/flow/reports/asap7/hawkshead_pos/base/hawkshead_pos_spares.png
-SPARES_SLICE_PICTURE = build/pos_slice/flow/reports/asap7/pos_slice/base/pos_slice_spares.png
+ROUTED_TOP_PICTURE   = $(call layout_work,hawkshead_pos)/reports/asap7/hawkshead_pos/base/hawkshead_pos_routed.png
+ROUTED_SLICE_PICTURE = $(call layout_work,pos_slice)/reports/asap7/pos_slice/base/pos_slice_routed.png
+SPARES_TOP_PICTURE   = $(call layout_work,hawkshead_pos)/reports/asap7/hawkshead_pos/base/hawkshead_pos_spares.png
+SPARES_SLICE_PICTURE = $(call layout_work,pos_slice)/reports/asap7/pos_slice/base/pos_slice_spares.png
 picture: $(ROUTED_TOP_PICTURE) $(ROUTED_SLICE_PICTURE) $(SPARES_TOP_PICTURE) $(SPARES_SLICE_PICTURE)
 	mkdir -p doc/images
 	convert $(ROUTED_TOP_PICTURE) -resize 720x -strip \
