@@ -80,48 +80,48 @@ set_propagated_clock [all_clocks]
 # core_clk arrival in ps: mean of the registers, reference pin
 switch -- $corner_role {
   slow {
-    # SS   367.23   367.23
-    set core_outside [list -clock core_clk -reference_pin [get_pins {u_memory.m_axi_wdata[220]$_DFF_P_/CLK}]]
+    # SS   344.85   344.85
+    set core_outside [list -clock core_clk -reference_pin [get_pins {u_read_return0.g_line[3].id_q[0]$_DFF_P_/CLK}]]
   }
   fast {
-    # FF   219.38   219.38
-    set core_outside [list -clock core_clk -reference_pin [get_pins {u_response1.g_slot[46].error_q$_DFF_P_/CLK}]]
+    # FF   207.61   207.61
+    set core_outside [list -clock core_clk -reference_pin [get_pins {u_memory.w_spare_data_q[166]$_DFF_P_/CLK}]]
   }
   default {
-    # TT   273.26   273.26
-    set core_outside [list -clock core_clk -reference_pin [get_pins {u_memory.w_spare_strb_q[30]$_DFF_P_/CLK}]]
+    # TT   257.22   257.22
+    set core_outside [list -clock core_clk -reference_pin [get_pins {u_read_return0.spare_q[18]$_DFF_P_/CLK}]]
   }
 }
 
 # lite_clk arrival in ps: mean of the registers, reference pin
 switch -- $corner_role {
   slow {
-    # SS   379.12   379.12
-    set lite_outside [list -clock lite_clk -reference_pin [get_pins {u_lite_slave.cmd_clear_error[0]$_DFFE_PP_/CLK}]]
+    # SS   360.83   360.83
+    set lite_outside [list -clock lite_clk -reference_pin [get_pins {u_lite_slave.ar_word_q[0]$_DFFE_PP_/CLK}]]
   }
   fast {
-    # FF   227.07   227.07
-    set lite_outside [list -clock lite_clk -reference_pin [get_pins {u_lite_slave.aw_word_q[4]$_DFFE_PP_/CLK}]]
+    # FF   215.97   215.97
+    set lite_outside [list -clock lite_clk -reference_pin [get_pins {u_lite_slave.w_bits_q[1]$_DFFE_PP_/CLK}]]
   }
   default {
-    # TT   281.65   281.66
-    set lite_outside [list -clock lite_clk -reference_pin [get_pins {u_lite_slave.cmd_clear_error[1]$_DFFE_PP_/CLK}]]
+    # TT   268.15   268.13
+    set lite_outside [list -clock lite_clk -reference_pin [get_pins {u_lite_slave.ar_word_q[3]$_DFFE_PP_/CLK}]]
   }
 }
 
 # pt_clk arrival in ps: mean of the registers, reference pin
 switch -- $corner_role {
   slow {
-    # SS   345.85   328.35
-    set pt_outside [list -clock pt_clk -reference_pin [get_pins {u_reset.u_pt_reset.stage1_q$_DFF_PN0_/CLK}]]
+    # SS   336.30   341.79
+    set pt_outside [list -clock pt_clk -reference_pin [get_pins {u_reset.u_pt_reset.stage2_q$_DFF_PN0_/CLK}]]
   }
   fast {
-    # FF   228.79   223.25
+    # FF   221.34   221.23
     set pt_outside [list -clock pt_clk -reference_pin [get_pins {u_reset.u_pt_reset.stage1_q$_DFF_PN0_/CLK}]]
   }
   default {
-    # TT   271.14   261.25
-    set pt_outside [list -clock pt_clk -reference_pin [get_pins {u_reset.u_pt_reset.stage1_q$_DFF_PN0_/CLK}]]
+    # TT   262.94   264.87
+    set pt_outside [list -clock pt_clk -reference_pin [get_pins {u_reset.u_pt_reset.stage2_q$_DFF_PN0_/CLK}]]
   }
 }
 

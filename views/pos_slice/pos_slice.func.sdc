@@ -76,16 +76,16 @@ set_propagated_clock [all_clocks]
 # core_clk arrival in ps: mean of the registers, reference pin
 switch -- $corner_role {
   slow {
-    # SS   214.83   215.42
+    # SS   215.18   215.95
     set core_outside [list -clock core_clk -reference_pin [get_pins {u_write_buffer.g_strobe[19].strobe_q[61]$_DFF_P_/CLK}]]
   }
   fast {
-    # FF   140.60   143.12
+    # FF   140.83   142.73
     set core_outside [list -clock core_clk -reference_pin [get_pins {u_write_buffer.g_strobe[4].strobe_q[60]$_DFF_P_/CLK}]]
   }
   default {
-    # TT   167.14   169.65
-    set core_outside [list -clock core_clk -reference_pin [get_pins {u_write_buffer.g_strobe[15].strobe_q[7]$_DFF_P_/CLK}]]
+    # TT   167.41   169.48
+    set core_outside [list -clock core_clk -reference_pin [get_pins {u_write_buffer.g_strobe[4].strobe_q[60]$_DFF_P_/CLK}]]
   }
 }
 
