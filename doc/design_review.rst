@@ -314,11 +314,15 @@ The findings are listed below.
        on the carry's path does not hold. The 23 NOR2 listed are one short
        of reset and the first all-ones level.
      - High
-     - Open. A counter on ``core_clk`` needs its eight groups abutted
-       (within about 4 um), as a tile at the units where counters are
-       likeliest, with the reach derived by STA with slews. Counters on
-       ``lite_clk`` keep their margin. Listed in signoff/pending.
-     - Planned: the spare report on the next layouts.
+     - A counter is built in a tile of nine abutted groups at each unit
+       where changes are likeliest, and more tiles go where the logic lies
+       beyond its reach. Its bits toggle from a prefix AND in four levels,
+       not a ripple carry, and its cells include the registered enable and
+       every reset (27 NOR2 and 14 AOI/OAI standing as NAND2 or NOR2).
+       Timed with slews, its longest path keeps +628 ps at SS in the slice
+       and +620 ps at the top (section 12.11).
+     - ``make spare-timing-LEVEL`` and the spare reports of both levels
+       (run r28).
    * - DR-27
      - A ``NAND2xp5`` spare 24 um from the net that it joins adds 118 ps
        with an ``INVx1`` driver and 157 to 172 ps behind a synthesized
@@ -326,11 +330,12 @@ The findings are listed below.
        or less. On the SRAM and allocate paths (+94 ps) even a group 8 um
        away leaves too little.
      - High
-     - Open. The threshold for a one-group change becomes about 235 ps of
-       slack, and changes on the SRAM and allocate paths are out of reach
-       of spares. The section 12.11 figures are to be derived again by STA
-       with slews.
-     - Planned: section 12.11 on the next layouts.
+     - Section 12.11 is derived again by STA with slews. A one-group change
+       24 um away adds 180 ps at the median and up to 264 ps in the slice.
+       It kept the floor on 77.9% of the slice's sampled registers and on
+       all 150 of the top's. Groups near enough for the rest would take
+       the slice past 54%, so the limit is listed in signoff/pending.
+     - ``make spare-timing-LEVEL`` (run r28).
    * - DR-28
      - A control flag added in the slice and read through the Lite port,
        or a slice ``stat_`` counter read there, needs new pins on a
@@ -352,11 +357,10 @@ The findings are listed below.
      - The top's row of the spare counts was empty, so its utilization
        and cell count could not be checked.
      - Medium
-     - Open. The top's spare report fails at the repair buffers that setup
-       repair adds after the spare stage, up to 28.1 um from a group
-       (run r27). The top needs groups placed once repair has placed its
-       buffers.
-     - The top's spare report, listed in signoff/pending.
+     - The spare stage runs again after the resize repair and after the
+       tree's repair, and adds groups for the buffers that those placed
+       beyond reach. The top's spare report passes (run r28).
+     - The top's spare report in ``make signoff``.
    * - DR-31
      - A used spare flop also switches about 2.4 fF at 800 MHz, 0.94 uW
        more than its clock pin, and a ``BUFx4`` leaf makes its sinks

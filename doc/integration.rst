@@ -349,10 +349,18 @@ the project's derates and is an estimate.
 Both levels carry groups of spare cells in their base layers (Hawkshead-PoS
 specification, section 15). Each group holds two scan flops, XOR and XNOR,
 NAND2, NOR2, AOI and OAI gates, inverters and buffers, with every input on
-the group's tie net and every output open. The cells are named
-``spare_gNNN_`` by group, and ``views/LEVEL/LEVEL.spares.txt`` lists each
-group with its place and the distance from the logic to the groups that can
-build each planned kind of change.
+the group's tie net and every output open. Nine groups stand abutted as a
+tile at each unit where changes are likeliest, and a counter is built in
+one tile. The cells are named ``spare_gNNN_`` by group, and
+``views/LEVEL/LEVEL.spares.txt`` lists each group with its place and the
+distance from the logic to the groups that can build each planned kind of
+change.
+
+A change of one group within the grid's 24 um adds up to about 260 ps at
+SS in the slice, so it suits a path with about 330 ps of setup slack or
+more, which about 78% of the slice's registers have (specification,
+section 12.11). A change on a path with less takes a group of the nearest
+tile, or needs the base layers again.
 
 A change in metal only starts from the level's routed database of release
 1.2 (``make base``, ``build/base/LEVEL/``), whose files must match the sums

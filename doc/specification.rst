@@ -955,9 +955,12 @@ met it: at the top's global routing 2,600 of 3,600 delay cells went in
 after every endpoint was above +3.3 ps (run r20). At the top the repair at
 global routing keeps a margin of -25 ps, because it still put about eight
 buffers in front of each of 165 input endpoints that missed by up to 18 ps
-(run r22). A last stage on the routed database of each level
+(run r22). The slice does the same since run r28, where a hold buffer of
+that repair on the write buffer's data-ready input took its setup to
++47.8 ps at SS. The tree stage's hold repair leaves +62.5 ps of setup on
+every path that it pads. A last stage on the routed database of each level
 (``flow/scripts/eco_hold.tcl``) times it on sign-off's extraction and puts
-one delay cell in front of each endpoint under 7 ps, or under 10 ps at an
+one delay cell in front of each endpoint under 7 ps at a register or an
 SRAM input, for up to three rounds in the slice and four at the top. The
 flow's own extraction read the ports' hold 3 to 4 ps better than sign-off
 (run r21). The ECO added 2 cells in the slice and 38 at the top (run r24).
@@ -968,65 +971,76 @@ alone (run r11), so the 7 ps keep the +5 ps that each level holds at FF.
 -----------------
 
 The reach of a kind of change is the distance at which its new nets still
-meet setup at SS. The wires of a change may use M2 to M5, whose extraction
-rules give 19 to 46 ohm/um and 0.15 to 0.19 fF/um. The figures below take
-32 ohm/um and 0.18 fF/um. The drives at SS were timed in OpenSTA on the
-kit's SS Liberty, with a 20 ps input slew, as the rise of the delay per fF
-of load.
+meet setup at SS with the specification's +62.5 ps on the paths that they
+join. It was timed with slews propagated by ``make spare-timing-LEVEL``
+(``flow/scripts/spare_timing.tcl``), which builds each change from real
+groups of the placed layout in a session that saves nothing. It uses the
+kit's SS Liberty, the level's constraints with ideal clocks and the
+platform's wire estimate of 32 ohm/um and 0.17 fF/um.
 
-==========================  ================  ================================
-Cell                        Delay per fF, SS  Delay at one input's load, about
-==========================  ================  ================================
-``NAND2xp5``                9.4 ps            26 ps
-``INVx1``                   6.1 ps            23 ps
-``XOR2xp5``                 12.8 ps           48 ps
-``BUFx2``                   3.4 ps            43 ps
-``BUFx4``                   1.9 ps            51 ps
-==========================  ================  ================================
+A qualifier puts a group's ``NAND2xp5`` and ``INVx1`` between a
+register's D net and its D pin. The net then runs to the group and the
+change runs back. The script timed it on up to 150 registers sampled
+evenly over the level, each with a group within 3 um of the distance
+given. Kept is the share of those registers whose path still had the
+floor after the change. The slack needed is the floor plus the most that
+the change added, and the share with it is that of all the level's
+registers. The slice's figures (run r28, 8,050 registers) are listed
+below.
 
-A gate taken from a group at a distance d from the net that it joins adds
-two wires of about d: the net's driver loads 0.18 d fF more, and the spare
-drives 0.18 d fF back. With an ``INVx1``-like driver and a ``NAND2xp5``
-spare, the wires add (6.1 + 9.4) x 0.18 x d, about 2.8 ps per um, and
-about 0.006 d squared ps of wire resistance. At 24 um that is 70 ps, and
-with the gate's own 26 ps about 96 ps. A change of one group therefore
-keeps the specification's +62.5 ps at SS on every path that had 160 ps or
-more before it. In the sign-off of run r27, 97.9% of the slice's
-16,977 register endpoints had at least 160 ps at SS. The paths with less
-are the SRAM and allocate paths (worst +94 ps). A change there drives its
-long wire with the group's ``BUFx4f``, or takes a group at a third of the
-distance, and the groups placed at the allocate and tracker logic serve
-them.
+========  =========  =============  ===========  ============  =======  ======
+Distance  Registers  Added, median  Added, most  Slack needed  Share    Kept
+========  =========  =============  ===========  ============  =======  ======
+0 um      34         59.4 ps        82.9 ps      145.4 ps      99.1%    100%
+8 um      75         90.7 ps        143.3 ps     205.8 ps      88.1%    100%
+16 um     90         134.4 ps       181.9 ps     244.4 ps      84.0%    75.6%
+24 um     95         180.3 ps       263.8 ps     326.3 ps      78.5%    77.9%
+32 um     104        221.3 ps       288.5 ps     351.0 ps      77.4%    71.2%
+========  =========  =============  ===========  ============  =======  ======
 
-A 16-bit counter takes eight groups. Its longest path runs from a flop
-through the carry of 16 two-input gates (about 30 ps each at SS), an XOR
-and the reset gate into a flop: about 650 ps of cells with the flop's own
-times. The cycle less the 37.5 ps of setup uncertainty and the 62.5-ps
-floor leaves 1,150 ps, so about 500 ps remain for the carry's wires. A
-``NAND2xp5`` hop costs about 1.7 ps per um, which allows about 290 um of
-hops. A carry that visits eight groups within a reach R, nearest first,
-travels at most about 4R, so R may be up to about 72 um. The plan takes
-64 um.
+A one-group change 24 um away therefore keeps the floor on about 78% of
+the slice's registers. At the top, where most paths have more slack, it
+kept the floor on all 150 registers sampled at 24 um and on 96.7% at
+32 um. The most that it added there, 519 ps, came behind an ``OAI21xp5``
+that then drove the wire to the group. Of the slice's registers with less
+than 326 ps, most are the write buffer's output registers, whose paths
+start at the SRAMs and the memory-port handshake, and the others are
+mostly in the ready queue and the dispatch. The tiles at the allocate and
+tracker logic put nine groups within about 4 um of those units. Groups
+near enough for every register by its own slack would take about 518 more
+groups in the slice (a greedy cover on the same placement), or about
+1,150 um2, and the slice would pass 54%. The grid therefore stays at
+24 um, and a change on a path with less slack takes a group nearer than
+the grid gives or is not a metal-only change. This limit is listed in
+signoff/pending.
 
 The grid's pitch was set to the smallest number of groups that met every
 reach in the slice. Trial placements at the first placed slice of run r27
-gave 48 groups at a pitch of 21.6 um, 45 at 23.76 um and 50 at 25.92 um,
-where the counter then needed more groups in the corners. The slice took
-23.76 um, and the top the same. The top's logic lies in bands, strips and
-channels 12 to 60 um wide, so the groups within a counter's reach line up
-along a band, and the reach adds 28 groups there.
+gave 48 groups at a pitch of 21.6 um, 45 at 23.76 um and 50 at 25.92 um.
+The slice took 23.76 um, and the top the same.
 
-A group adds 2.23 um2. The 47 groups of the slice add 105 um2, or 0.64% of
-its 16,460-um2 core, to the 53.01% of release 1.1, which leaves the slice
-under 54% without a larger outline. It routes at 53.5% (run r27), because
-the repairs and the tree took fewer cells around the groups.
+A saturating 16-bit counter is built in one tile. The bits' toggle terms
+come from a prefix AND of the bits in four levels of two-input gates,
+so that no carry ripples. The registered enable is gated with the all-ones
+term for saturation, and a ``BUFx4f`` spreads the gated enable to the 16
+toggle gates. Each bit then has its XOR and its reset NOR. Its longest
+path, built from a tile's own cells with each stage driving the inputs
+that it drives in the counter, arrived at 539 ps and kept +628 ps at SS in
+the slice (+620 ps at the top). A ripple carry from the same cells takes
+70 to 85 ps a stage at SS and cannot close 16 stages in the cycle.
 
-The review of this plan timed both derivations with slews propagated and
-found them optimistic (Hawkshead-PoS design review, DR-26 and DR-27). A
-one-group change at 24 um adds 118 to 172 ps, so it keeps the floor only
-on paths of about 235 ps or more. A counter on ``core_clk`` over the
-nearest eight groups of the grid misses setup, and needs its groups
-abutted. Both are open.
+The counter's enable comes from a register of the level through the
+``BUFx4f`` of the groups on its way, in hops of at most 36 um where logic
+lies. From the slice's register farthest from the allocate tile
+(191.6 um), seven hops arrived at 453 ps with +719 ps of slack. At the
+top, 11 hops over 340 um arrived at 608 ps with +562 ps. That is about
+1.9 ps per um in the slice and 1.5 at the top, so the counter's reach is set
+at 200 um, where an event net that arrives by about 700 ps keeps the
+floor. The count leaves the tile from its flops and reaches the logic that
+reads it in about the same time.
+
+A group adds 2.23 um2 and a tile 20 um2. The spares count toward the
+slice's 54% like every other cell.
 
 13 Cell list
 ============
@@ -1196,21 +1210,27 @@ kind needs the cells listed, and the groups that one change takes follow
 from the group's scarcest class. The reach is the distance within which
 the groups must hold those cells for every logic cell of the level.
 
-==============  ==============================================  =======================================  ======  ========
+==============  ==============================================  =======================================  ======  ==========
 Kind            Example in this design                          Cells                                    Groups  Reach
-==============  ==============================================  =======================================  ======  ========
+==============  ==============================================  =======================================  ======  ==========
 register bit    a bit added to the Lite CONTROL register or a   1 flop, 2 AOI/OAI (write mux and          1       24 um
                 control flag of the slice, with its read-data   read-data term), 1 NAND2, 1 NOR2
                 bit-slice                                       (reset), 2 INV
-counter         a saturating 16-bit event counter               16 flops, 16 XOR/XNOR, 24 NAND2,          8       64 um
-                (``stat_`` or a Lite counter)                   23 NOR2 (carry, reset, saturation), 8
-                                                                INV
+counter         a saturating 16-bit event counter               17 flops (16 bits and the registered      9       200 um
+                (``stat_`` or a Lite counter)                   enable), 16 XOR/XNOR, 25 NAND2, 27
+                                                                NOR2, 14 AOI/OAI standing as NAND2 or
+                                                                NOR2, 13 INV, 1 ``BUFx4f``
 qualifier       an enable on a register, a qualifier on a       1 NAND2, 1 NOR2, 1 AOI/OAI, 1 INV         1       24 um
                 handshake or an arbiter request, or an
                 inverted condition
 buffer fix      a hold or setup fix of up to three buffer       2 ``BUFx2``, 1 ``BUFx4f``                1       24 um
                 stages at an endpoint
-==============  ==============================================  =======================================  ======  ========
+==============  ==============================================  =======================================  ======  ==========
+
+A counter is built in one tile of nine abutted groups, so that its logic
+runs on wires of a few um. An AOI or OAI stands in for a NAND2 or NOR2
+with its inputs paired. The counter's reach is the distance from the logic
+cell that gives its event to the nearest tile.
 
 A counter read through the Lite port also takes one register-bit
 bit-slice per bit read.
@@ -1223,19 +1243,25 @@ A stage of the flow places the groups after global placement
 detailed placement then legalizes them with the logic. Groups go to the
 places below, in this order.
 
-1. Two groups at each unit where changes are likeliest, at the logic cell
-   nearest the mean place of the unit's named cells (``SPARE_HOTSPOTS`` of
-   each level's ``config.mk``).
+1. A tile of nine groups at each unit where changes are likeliest, at the
+   logic cell nearest the mean place of the unit's named cells
+   (``SPARE_HOTSPOTS`` of each level's ``config.mk``). The tile's groups
+   are stacked in 18 rows, about 4.1 x 4.9 um.
 2. One group in each square of a 23.76 um grid that holds logic, at the
    logic cell nearest the square's mean.
-3. While a logic cell lies beyond a kind's reach less a margin of 2 um for
-   legalization, one more group near it.
+3. While a logic cell lies beyond the counter's reach less a margin of
+   2 um for legalization, one more tile near it.
+4. While a logic cell lies beyond a one-group kind's reach less the
+   margin, one more group near it.
 
-Groups keep 2 um away from the blockages, so that the bands beside the
-SRAM pins stay free for the SRAM hold buffers. A logic cell that no free
-place reaches takes a group on itself. At the top these are the
-pass-through repeaters in the channels between the slices, which lie
-under soft blockages. Every logic cell counts for the reach.
+The same script runs again after the resize repair of placement and after
+the clock tree's repair, before each detailed placement. It finds the
+groups and tiles by name and adds groups only for the cells that those
+repairs placed beyond reach. Groups keep 2 um away from the blockages, so
+that the bands beside the SRAM pins stay free for the SRAM hold buffers. A
+logic cell that no free place reaches takes a group on itself. At the top
+these are the pass-through repeaters in the channels between the slices,
+which lie under soft blockages. Every logic cell counts for the reach.
 
 =================  ===============================================================================
 Level              Units where changes are likeliest
@@ -1246,25 +1272,34 @@ Level              Units where changes are likeliest
                    response merge (``u_response0``, ``u_response1``)
 =================  ===============================================================================
 
-The groups of each level are counted below from its spare report
-(run r27, the slice's kept layout and the top's last one). The shares are of the level's
-standard cells without taps, fill and decap.
+The groups of each level are counted below from its spare report on the
+routed layouts of run r28. The shares are of the level's standard cells
+without taps, fill and decap.
 
-=================  ======  =========  ==============  ===============  ===============
-Level              Groups  Cells      Area (um2)      Share of cells   Share of area
-=================  ======  =========  ==============  ===============  ===============
-``pos_slice``      47      1,034      104.8           3.2%             2.1%
-``hawkshead_pos``  240     5,280      535.4           10.3%            7.0%
-=================  ======  =========  ==============  ===============  ===============
+=================  ======  =====  =========  ==========  ==============  =============
+Level              Groups  Tiles  Cells      Area (um2)  Share of cells  Share of area
+=================  ======  =====  =========  ==========  ==============  =============
+``pos_slice``      54      2      1,188      120.5       3.6%            2.4%
+``hawkshead_pos``  228     6      5,016      508.6       10.1%           6.8%
+=================  ======  =====  =========  ==========  ==============  =============
 
-The picture below shows the routed slice of run r27 with its groups in red
-(``make picture``).
+The top needs more groups for its size because its logic lies in bands,
+strips and channels 12 to 60 um wide around the slices, and a 23.76 um
+grid square that holds any of it takes a group. The pictures below show
+the routed slice and top of run r28 with their groups in red
+(``make picture``). The tiles are the large marks at the allocate and
+tracker logic of the slice and at the Lite registers, the memory port and
+the response merge of the top, where two more tiles serve the logic that
+lies beyond 200 um of those.
 
 .. image:: images/pos_slice_spares.png
    :width: 240
 
+.. image:: images/hawkshead_pos_spares.png
+   :width: 600
+
 The spares count toward utilization, the cell list and the SLVT share like
-every other cell. The slice routes at 53.5% (run r27), within the 54% of
+every other cell. The slice routes at 53.94% (run r28), within the 54% of
 the specification and the outline of section 12.1.
 
 15.4 Clock and scan of a spare flop
