@@ -19,6 +19,12 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 # to 18 ps (run r22), where the ECO mends such a miss with one or two.
 do-5_1_grt: export HOLD_SLACK_MARGIN = -25
 
+# The read-return write data runs from one inverter in the south band to
+# the four banks in the north, over a slice on M7. Two such nets routed
+# 12 ps and 6 ps over the 320 ps slew limit at SS (run r28), so repair at
+# global routing keeps a tenth of the limit in hand.
+do-5_1_grt: export SLEW_MARGIN = 10
+
 # ----------------------------------------------------------------------------
 # ECO on the routed database
 # ----------------------------------------------------------------------------
