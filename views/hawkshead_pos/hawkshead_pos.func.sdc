@@ -80,47 +80,47 @@ set_propagated_clock [all_clocks]
 # core_clk arrival in ps: mean of the registers, reference pin
 switch -- $corner_role {
   slow {
-    # SS   344.85   344.85
-    set core_outside [list -clock core_clk -reference_pin [get_pins {u_read_return0.g_line[3].id_q[0]$_DFF_P_/CLK}]]
+    # SS   346.32   346.32
+    set core_outside [list -clock core_clk -reference_pin [get_pins {u_read_return1.line_resp1_q[28][0]$_DFFE_PP_/CLK}]]
   }
   fast {
-    # FF   207.61   207.61
-    set core_outside [list -clock core_clk -reference_pin [get_pins {u_memory.w_spare_data_q[166]$_DFF_P_/CLK}]]
+    # FF   209.04   209.04
+    set core_outside [list -clock core_clk -reference_pin [get_pins {u_response0.slot_done_q[32]$_DFF_P_/CLK}]]
   }
   default {
-    # TT   257.22   257.22
-    set core_outside [list -clock core_clk -reference_pin [get_pins {u_read_return0.spare_q[18]$_DFF_P_/CLK}]]
+    # TT   258.71   258.71
+    set core_outside [list -clock core_clk -reference_pin [get_pins {u_read_return0.g_line[10].two_q$_DFF_P_/CLK}]]
   }
 }
 
 # lite_clk arrival in ps: mean of the registers, reference pin
 switch -- $corner_role {
   slow {
-    # SS   360.83   360.83
-    set lite_outside [list -clock lite_clk -reference_pin [get_pins {u_lite_slave.ar_word_q[0]$_DFFE_PP_/CLK}]]
+    # SS   360.52   360.52
+    set lite_outside [list -clock lite_clk -reference_pin [get_pins {u_lite_slave.ar_word_q[7]$_DFFE_PP_/CLK}]]
   }
   fast {
-    # FF   215.97   215.97
+    # FF   215.86   215.86
     set lite_outside [list -clock lite_clk -reference_pin [get_pins {u_lite_slave.w_bits_q[1]$_DFFE_PP_/CLK}]]
   }
   default {
-    # TT   268.15   268.13
-    set lite_outside [list -clock lite_clk -reference_pin [get_pins {u_lite_slave.ar_word_q[3]$_DFFE_PP_/CLK}]]
+    # TT   268.01   267.99
+    set lite_outside [list -clock lite_clk -reference_pin [get_pins {u_lite_slave.ar_word_q[9]$_DFFE_PP_/CLK}]]
   }
 }
 
 # pt_clk arrival in ps: mean of the registers, reference pin
 switch -- $corner_role {
   slow {
-    # SS   336.30   341.79
+    # SS   332.48   339.19
     set pt_outside [list -clock pt_clk -reference_pin [get_pins {u_reset.u_pt_reset.stage2_q$_DFF_PN0_/CLK}]]
   }
   fast {
-    # FF   221.34   221.23
-    set pt_outside [list -clock pt_clk -reference_pin [get_pins {u_reset.u_pt_reset.stage1_q$_DFF_PN0_/CLK}]]
+    # FF   218.54   219.03
+    set pt_outside [list -clock pt_clk -reference_pin [get_pins {u_reset.u_pt_reset.stage2_q$_DFF_PN0_/CLK}]]
   }
   default {
-    # TT   262.94   264.87
+    # TT   259.77   262.53
     set pt_outside [list -clock pt_clk -reference_pin [get_pins {u_reset.u_pt_reset.stage2_q$_DFF_PN0_/CLK}]]
   }
 }
