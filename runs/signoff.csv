@@ -2,31 +2,31 @@ name,figure,value
 hawkshead_pos,bench_cycles,12599
 hawkshead_pos,bench_first_dispatch_cycles,8
 hawkshead_pos,bench_requests_per_kcycle,1000
-hawkshead_pos,cell_area_um2,6876.79
+hawkshead_pos,cell_area_um2,7442.62
 hawkshead_pos,core_area_um2,114315
 hawkshead_pos,die_area_um2,115823
 hawkshead_pos,excepted_endpoints,4434
 hawkshead_pos,exceptions,16
-hawkshead_pos,hold_slack_ns,0.006291
+hawkshead_pos,hold_slack_ns,0.007065
 hawkshead_pos,max_delays_ns,14.75
 hawkshead_pos,period_ns,1.25
-hawkshead_pos,power_mw,204.901
-hawkshead_pos,setup_slack_ns,0.132867
-hawkshead_pos,synth_cells,30158
+hawkshead_pos,power_mw,205.119
+hawkshead_pos,setup_slack_ns,0.137043
+hawkshead_pos,synth_cells,30139
 hawkshead_pos,timed_endpoints,51184
-hawkshead_pos,wire_length_um,1.10014e+06
+hawkshead_pos,wire_length_um,1.10859e+06
 pos_slice,bench_cycles,12599
 pos_slice,bench_first_dispatch_cycles,8
 pos_slice,bench_requests_per_kcycle,1000
-pos_slice,cell_area_um2,4995.78
+pos_slice,cell_area_um2,5067.13
 pos_slice,core_area_um2,16460.2
 pos_slice,die_area_um2,17052.8
 pos_slice,excepted_endpoints,0
 pos_slice,exceptions,4
-pos_slice,hold_slack_ns,0.007544
+pos_slice,hold_slack_ns,0.00724
 pos_slice,period_ns,1.25
-pos_slice,power_mw,37.8562
-pos_slice,setup_slack_ns,0.094334
+pos_slice,power_mw,38.1347
+pos_slice,setup_slack_ns,0.077081
 pos_slice,synth_cells,27441
 pos_slice,timed_endpoints,34738
-pos_slice,wire_length_um,300978
+pos_slice,wire_length_um,304014
