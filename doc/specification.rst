@@ -633,21 +633,30 @@ byte strobes.
 
 The layout adds cells to each netlist. The counts of the routed layouts are
 given below by class, as the flow step names them (``scripts/layout_cells.tcl``),
-for release 1.0 (run r19) and for the trees of section 5 (run r24). Endcaps
-and taps are the row cells of the kit. The hold cells include those of the
-ECO on the routed database.
+for release 1.1 (run r24) and for release 1.2 with its spare cells (run r28).
+Endcaps and taps are the row cells of the kit. The hold cells include those
+of the ECO on the routed database.
 
 ===========================  ==============  ==============  ==============  ==============
-Class                        Slice, r19      Slice, r24      Top, r19        Top, r24
+Class                        Slice, r24      Slice, r28      Top, r24        Top, r28
 ===========================  ==============  ==============  ==============  ==============
-Synthesized cells            27,146          27,188          31,434          31,454
-Setup and design repair      2,267           2,201           7,996           7,755
-Hold                         1,862           222             6,655           1,648
-Port buffers                 719             719             3,087           3,093
-Clock tree                   466             465             544             669
+Synthesized cells            27,188          27,117          31,454          31,486
+Setup and design repair      2,201           2,288           7,755           7,792
+Hold                         222             822             1,648           1,658
+Port buffers                 719             719             3,093           3,028
+Clock tree                   465             490             669             618
 Taps and endcaps             2,262           2,262           10,753          10,753
-Placed, without fill         34,722          33,057          60,469          55,372
+Spares                       0               1,188           0               5,016
+Placed, without fill         33,057          34,886          55,372          60,351
 ===========================  ==============  ==============  ==============  ==============
+
+The slice's hold cells rose from 222 to 822, and 634 of them stand on the
+write buffer's SRAM inputs. In the tree of run r28 the SRAM buffer hung
+beside the banks' nearest leaf arrives about 72 ps after the write-data
+registers at FF (182 ps against 110 ps at ``u_write_buffer.head_q[53]``),
+so each of those inputs takes two or three delay cells to reach the SRAM's
+50 ps of hold. The 600 more cells add about 45 um2, and the slice still routes at
+53.94%. This is listed in signoff/pending.
 
 The whole block (four slices and the top) now holds about 187,600 placed
 cells without fill, or about 167,800 without taps and endcaps, against

@@ -131,3 +131,42 @@ Setup at SS            +94.3 ps        +88.9 ps        +77.1 ps
 Hold at FF             +7.5 ps         +10.8 ps        +7.2 ps
 Utilization            53.51%          54.18%          53.94%
 =====================  ==============  ==============  ==============
+
+5 Slew at the top
+=================
+
+The top's whole sign-off with ``--record`` on the kept layout failed one
+check:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 181 s
+           fail slew/func/SS: 2 pins over; worst rebuffer12564/Y 0.3316 ns (at most 0.32), rebuffer4172/Y 0.3255 ns (at most 0.32)
+
+Each of the two nets is the read-return write data of one bit: an
+``INVx4`` in the south band drives the same pin of all four read-return
+banks in the north corners, about 340 x 222 um across a slice on M7. The
+repair at the top's global routing now keeps a tenth of the slew limit in
+hand (``SLEW_MARGIN`` of 10 at that stage). It buffered 52 nets, and the
+next layout's ``electrical``, ``slack`` and ``structure`` checks passed,
+with +137.0 ps of setup at SS and +7.1 ps of hold at FF. The top's record
+was then written by its design, size, placement, routing, slack, power,
+constraint, exception and bench checks on that layout.
+
+==========================  ==============  ==============
+Top figure                  Before          After
+==========================  ==============  ==============
+Pins over the slew limit    2               0
+Setup at SS                 +138.4 ps       +137.0 ps
+Hold at FF                  +7.1 ps         +7.1 ps
+Spare groups                228             228
+Workload power              205.15 mW       205.12 mW
+==========================  ==============  ==============
+
+6 Not run
+=========
+
+The spare timing of both levels ran on their placed layouts, which the
+later changes at global routing left as they were. The project's own
+scripts (scan shift, four-state, flat timing, the model
+comparison) ran in ``make signoff`` of run r30, not on this build.
