@@ -352,7 +352,9 @@ The findings are listed below.
      - The flow's GDS is written with fixed dates
        (``flow/scripts/gds_fixed_dates.py``), and release 1.1's GDS was
        equal byte for byte from a clean checkout (run r26).
-     - ``make base`` in ``make signoff``, planned for release 1.2.
+     - ``make base`` in ``make signoff`` (run r30), where both levels'
+       databases, DEF, netlists and GDS from a clean checkout of release
+       1.2 matched the committed sums.
    * - DR-30
      - The top's row of the spare counts was empty, so its utilization
        and cell count could not be checked.

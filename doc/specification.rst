@@ -613,7 +613,7 @@ and first-dispatch goals are given in the Hawkshead-PoS interface, section 8.
 Item                                  ``pos_slice``           ``hawkshead_pos``
 ====================================  ======================  ======================
 Cells, estimate of the requirements   26,000                  17,000
-Cells, synthesized (RTL 1bc76e2)      27,441                  30,158
+Cells, synthesized (RTL 1bc76e2)      27,441                  30,139
 Registers, synthesized                8,050                   10,614
 SRAMs                                 7                       4
 Static IR drop                        1.0% from its pins      2.0% from the bumps
@@ -621,8 +621,9 @@ Utilization                           54%                     set by the die
 Die area, limit                       17,200 um2              117,000 um2
 ====================================  ======================  ======================
 
-The top's count is that of release 1.1, whose slice views time the black
-boxes a little differently (30,142 in release 1.0). The slice synthesizes
+The top's count is that of release 1.2, whose slice views time the black
+boxes a little differently (30,158 in release 1.1 and 30,142 in release
+1.0). The slice synthesizes
 near its estimate. The top is 1.8 times its estimate,
 because the read-return buffer and the response merge keep the ID and state
 of 64 lines and 64 write slots per port in flops. Its registers by unit are

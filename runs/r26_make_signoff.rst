@@ -11,7 +11,8 @@ commit 5ff0c72, with an empty ``build/``. It rebuilt both levels from the RTL
 to GDS, ran the whole sign-off of each level, built the hand-off views and
 ran the project's own scripts. It took 69 minutes and ended with exit 0. The
 lock check is not applicable in a clone outside the project's folder.
-runs/excerpts/ holds one line per check of both sign-off runs.
+The excerpts of both sign-off runs that were kept in runs/excerpts/ were
+replaced by those of release 1.2 (run r29).
 
 .. code-block:: text
 

@@ -60,6 +60,8 @@ r27  spares, ECO by corner       sign-off   +94.3 /     0    +7.5 /     0       
                                             --               --                   --   114,315
 r28  spare tiles, reach by STA   sign-off   +77.1 /     0    +7.2 /     0         0 /  16,460 /
                                             +138.4           +7.1                 --   114,315
+r29  release runs of 1.2         sign-off   +77.1 /     0    +7.2 /     0         0 /  16,460 /
+                                            +137.0           +7.1                 0    114,315
 ===  ==========================  =========  ==========  ===  =========  ========  ===  ================
 
 Where two figures stand in one cell, the first is ``pos_slice`` and the
@@ -113,3 +115,4 @@ figures that later runs are compared with.
 * r26: make signoff from a clean checkout of release 1.1 (r26_make_signoff.rst)
 * r27: spare groups placed, and the routed ECO timed one corner at a time (r27_spare_cells.rst)
 * r28: counter tiles, groups after each repair, and reaches timed by STA (r28_spare_tiles.rst)
+* r29: release runs of 1.2 (r29_release.rst)
