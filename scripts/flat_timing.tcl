@@ -207,9 +207,15 @@ set flat::levels [concat [list $flat::top] $flat::instances]
 foreach level $flat::levels {
   set flat::missing($level) 0
 }
+# An output left open, such as a spare cell's, drives no net and has no
+# parasitics to annotate, so it is not counted.
 foreach line [split $flat::annotation "\n"] {
   set line [string trim $line]
   if { $line eq "" || [string match "Found *" $line] } {
+    continue
+  }
+  set driver [get_pins -quiet $line]
+  if { $driver ne "" && [get_nets -quiet -of_objects $driver] eq "" } {
     continue
   }
   set level $flat::top
