@@ -62,6 +62,8 @@ r28  spare tiles, reach by STA   sign-off   +77.1 /     0    +7.2 /     0       
                                             +138.4           +7.1                 --   114,315
 r29  release runs of 1.2         sign-off   +77.1 /     0    +7.2 /     0         0 /  16,460 /
                                             +137.0           +7.1                 0    114,315
+r30  make signoff, release 1.2   sign-off   +77.1 /     0    +7.2 /     0         0 /  16,460 /
+                                            +137.0           +7.1                 0    114,315
 ===  ==========================  =========  ==========  ===  =========  ========  ===  ================
 
 Where two figures stand in one cell, the first is ``pos_slice`` and the
@@ -116,3 +118,4 @@ figures that later runs are compared with.
 * r27: spare groups placed, and the routed ECO timed one corner at a time (r27_spare_cells.rst)
 * r28: counter tiles, groups after each repair, and reaches timed by STA (r28_spare_tiles.rst)
 * r29: release runs of 1.2 (r29_release.rst)
+* r30: make signoff from a clean checkout of release 1.2 (r30_make_signoff.rst)
