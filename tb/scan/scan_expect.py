@@ -67,11 +67,6 @@ def scan_flops(module, cells):
         if not match:
             continue
         port, inversions = clock_source(pins["CLK"][0], drivers, pins_of)
-
-        # A spare flop's clock is tied until a change uses it, and it stays
-        # off the chains. Any other flop without a clock still fails.
-        if port is None and name.startswith("spare_"):
-            continue
         if inversions % 2:
             raise ValueError(f"{name}: inverted clock, chain timing not derived")
         edge = "rising" if match.group(1) == "H" else "falling"
