@@ -137,7 +137,8 @@ define layout_finish
 
 build/$(1)/flow/inputs_cts.sha: FORCE
 	$$(call content_stamp,$(FLOW_DIR)/$(1)/cts.mk $($(1)_LAYOUT_SDC) build/kit/clock_cells.txt \
-	  $(addprefix $(FLOW_DIR)/scripts/,cts_prepare.tcl cts_repair.tcl scan_cells.tcl scan_restitch.tcl report_stage.tcl),)
+	  $(addprefix $(FLOW_DIR)/scripts/,cts_prepare.tcl cts_repair.tcl scan_cells.tcl scan_restitch.tcl spare_flops.tcl \
+	  spares.tcl report_stage.tcl),)
 
 build/$(1)/flow/inputs_route.sha: FORCE
 	$$(call content_stamp,$(FLOW_DIR)/$(1)/route.mk $(FLOW_DIR)/scripts/report_stage.tcl \

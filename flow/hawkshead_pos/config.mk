@@ -93,6 +93,14 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/spares.tcl
 export SPARE_PLAN            = $(FLOW_DIR)/spares.plan
 export SPARE_HOTSPOTS        = lite:u_lite_regs.*,u_lite_slave.* memory:u_memory.* response0:u_response0.* response1:u_response1.*
 
+# A spare flop is hung on a leaf of one of these clocks once the tree
+# stands (flow/scripts/spare_flops.tcl). The groups in the pass-through
+# strips take pt_clk there: with core_clk and lite_clk alone, they hung
+# up to 197 um from their leaf (run r31). Given to the tree builder before
+# the tree stood, spare flops on pt_clk had made the strips 35 to 40 ps
+# later at SS (run r31); hung after it, they move no branch.
+export SPARE_CLOCKS          = core_clk lite_clk pt_clk
+
 export SCAN_BAND_HEIGHT              = 8.64
 export IMAGE_RESOLUTION              = 0.25
 

@@ -61,3 +61,30 @@ export CTS_STRIP_FANOUT = 8
 export CTS_STRIP_LEAF   = 32
 export CTS_STRIP_REPEAT = 150
 export CTS_STRIP_GAP    = 70
+
+# ----------------------------------------------------------------------------
+# Spare flops
+# ----------------------------------------------------------------------------
+
+# Spare flops that one clock net may take once the tree stands
+# (flow/scripts/spare_flops.tcl). A flop adds its 0.6-fF clock pin and a
+# few um of wire, about 2 fF, so four of them make the net's branch about
+# 2 ps later at SS.
+export SPARE_NET_FLOPS = 4
+
+# Distance in um within which a spare flop takes an ungated leaf of the
+# tree. All but one spare flop of the slice lie within 26 um of one with
+# room (run r31).
+export SPARE_LEAF_REACH = 30
+
+# A spare flop with no ungated leaf within that reach takes a spare leaf: a
+# buffer fed from the nearest net that drives clock gates, of the size of
+# the tree builder's smallest leaves, for up to eight flops.
+export SPARE_LEAF_CELL  = BUFx4f_ASAP7_75t_L
+export SPARE_LEAF_FLOPS = 8
+
+# Spare leaves that one net driving clock gates may feed. Each adds a
+# buffer's input and its wire to a net of the tree above the gates; ten on
+# one net made the gates and SRAMs that it clocks up to 64 ps later at FF
+# (run r31).
+export SPARE_FEED_LEAVES = 2

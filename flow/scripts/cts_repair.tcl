@@ -607,12 +607,19 @@ if { [info exists ::env(CTS_STRIP_CLOCK)] && $::env(CTS_STRIP_CLOCK) ne "" } {
 }
 
 # ----------------------------------------------------------------------------
-# Scan chains by leaf
+# Spare flops onto the tree, then scan chains by leaf
 # ----------------------------------------------------------------------------
+
+if { [info exists ::env(SPARE_PLAN)] } {
+  source $::env(FLOW_DIR)/scripts/spare_flops.tcl
+}
 
 if { [info exists ::env(SCAN_CHAINS)] } {
   source $::env(FLOW_DIR)/scripts/scan_restitch.tcl
   estimate_parasitics -placement
+}
+if { [info exists ::env(SPARE_PLAN)] } {
+  keep_spare_flops
 }
 
 # ----------------------------------------------------------------------------
@@ -632,6 +639,7 @@ set_dont_use $::env(HOLD_DELAY_CELLS)
 
 # Spare groups for repair buffers placed beyond reach
 if { [info exists ::env(SPARE_PLAN)] } {
+  set ::spare_tree_built 1
   source $::env(FLOW_DIR)/scripts/spares.tcl
 }
 

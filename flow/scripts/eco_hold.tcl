@@ -105,8 +105,14 @@ for { set round 1 } { $round <= $rounds } { incr round } {
   set index 0
   foreach pin $pins {
     puts "ECO hold round $round: [get_full_name $pin]"
+    # A spare flop is dont_touch, which would bar the delay cell at its scan
+    # input; the cell leaves the spare itself unused.
+    set owner [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    set kept [$owner isDoNotTouch]
+    $owner setDoNotTouch 0
     insert_buffer -buffer_cell $cell -load_pins $pin \
       -buffer_name eco_hold_${round}_$index -net_name eco_hold_${round}_$index
+    $owner setDoNotTouch $kept
     incr index
   }
   incr total $index

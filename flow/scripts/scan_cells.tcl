@@ -96,10 +96,14 @@ proc banded { entries band downward } {
 }
 
 # A synchronizer's first stage may go metastable, so it never ends a chain.
+# Nor does a spare flop, which hangs on whichever leaf has room and may lie
+# far from the scan output: one that ended the pt_clk chain missed the
+# output's budget by 185 ps at SS (run r31).
 proc synchronizer_last { order } {
   set last [expr {[llength $order] - 1}]
   for { set index $last } { $index >= 0 } { incr index -1 } {
-    if { ![string match *stage1_q* [[lindex $order $index 0] getName]] } {
+    set name [[lindex $order $index 0] getName]
+    if { ![string match *stage1_q* $name] && ![string match spare_* $name] } {
       break
     }
   }

@@ -347,7 +347,9 @@ foreach kind $ordered {
 
 # A group stands in two rows about its place, and a tile stacks its groups
 # in rows above and below its place. Inputs are tied low and outputs left
-# open. Every cell is kept from the flow's repairs by dont_touch.
+# open, and every cell is kept from the flow's repairs by dont_touch. Once
+# the clock tree stands, each spare flop is hung on a leaf and put on a
+# chain (spare_flops.tcl), and a group placed after that is hung at once.
 set db         [ord::get_db]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set tie_lib    [$db findMaster $tie_master]
@@ -431,6 +433,10 @@ foreach entry $new_groups {
 
 if { [llength $new_groups] } {
   global_connect
+}
+if { [llength $new_groups] && [info exists ::spare_tree_built] && $::spare_tree_built } {
+  source $::env(FLOW_DIR)/scripts/spare_flops.tcl
+  keep_spare_flops
 }
 
 puts [format "Spares: %d groups before this stage, %d added (%d in tiles where changes are likeliest, %d on a %.2f um grid, %d for reach), %d cells, %.1f um2" \
