@@ -60,3 +60,15 @@ export SPARE_LEAF_FLOPS = 8
 # one net made the gates and SRAMs that it clocks up to 64 ps later at FF
 # (run r31).
 export SPARE_FEED_LEAVES = 2
+
+# ----------------------------------------------------------------------------
+# SRAM clocks
+# ----------------------------------------------------------------------------
+
+# Buffer stages above the leaf's parent that feed each SRAM's clock buffer
+# (flow/scripts/cts_repair.tcl). Hung from the nearest leaf's parent, the
+# write buffer's banks were clocked up to 72 ps after their write-data
+# registers at FF, and their inputs took 644 of the slice's 852 hold cells
+# (run r31). Their address and enable inputs kept 234 ps of setup at SS and
+# the data inputs 700 ps, so the banks are clocked two stages earlier.
+export CTS_SRAM_UP = 2

@@ -124,6 +124,17 @@ foreach entry $::sram_clock_pins {
     }
   }
 
+  # CTS_SRAM_UP more levels of the tree above that, so that the SRAM is
+  # clocked that many buffer stages earlier.
+  set up [expr {[info exists ::env(CTS_SRAM_UP)] ? $::env(CTS_SRAM_UP) : 0}]
+  for { set level 0 } { $level < $up } { incr level } {
+    set above [driver_of $parent]
+    if { $above eq "" || ![string match {BUF*} [[[$above getInst] getMaster] getName]] } {
+      break
+    }
+    set parent [[[$above getInst] findITerm A] getNet]
+  }
+
   set buffer [odb::dbInst_create $block $master "sram_clkbuf_$index"]
   set net    [odb::dbNet_create $block "sram_clknet_$index"]
   $net setSigType CLOCK
