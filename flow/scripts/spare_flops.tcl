@@ -188,6 +188,14 @@ if { $leaf_master eq "NULL" } {
 set feed_limit $::env(SPARE_FEED_LEAVES)
 set feed_leaves [dict create]
 
+# Where the nearest such net lies beyond SPARE_FEED_REACH, the spare leaf's
+# buffer stands at the net, not at the flop. Fed from nets up to 172 um
+# away, the spare leaves' wires loaded the gate-driving nets with up to
+# 44 fF, and the top took 496 more hold cells than with tied spare flops
+# (run r31).
+set feed_reach [expr {$::env(SPARE_FEED_REACH) * $dbu}]
+set far_feeds 0
+
 # Spare leaves of an earlier call: {net x y flops}
 set spare_leaves {}
 set spare_leaf_index 0
@@ -201,7 +209,15 @@ foreach inst [$block getInsts] {
         dict incr feed_leaves [[$iterm getNet] getName]
       }
     }
+    # Its flops join it near its first flop, which may lie far from the
+    # buffer where the buffer stands at its feed.
     lassign [$inst getLocation] bx by
+    foreach sink [$net getITerms] {
+      if { [$sink isInputSignal] } {
+        lassign [[$sink getInst] getLocation] bx by
+        break
+      }
+    }
     lappend spare_leaves [list $net $bx $by [expr {[llength [$net getITerms]] - 1}]]
     dict set net_clock [$net getName] [clock_port [$inst findITerm A]]
   }
@@ -210,7 +226,7 @@ foreach inst [$block getInsts] {
 proc spare_leaf_for { x y } {
   upvar 1 spare_leaves spare_leaves spare_leaf_index spare_leaf_index feeds feeds \
     leaf_reach leaf_reach leaf_flops leaf_flops leaf_master leaf_master block block net_clock net_clock \
-    feed_leaves feed_leaves feed_limit feed_limit
+    feed_leaves feed_leaves feed_limit feed_limit feed_reach feed_reach far_feeds far_feeds
   set best ""
   set index 0
   foreach leaf $spare_leaves {
@@ -233,17 +249,27 @@ proc spare_leaf_for { x y } {
       lappend open $feed
     }
   }
-  lassign [nearest_entry $open $x $y 1] feed -
+  lassign [nearest_entry $open $x $y 1] feed feed_distance
   if { $feed eq "" } {
     utl::error FLW 978 "Spare flops: no net that drives clock gates for a spare leaf"
   }
   dict incr feed_leaves [[lindex $feed 0] getName]
+
+  # The buffer stands beside the flop, or beside its feed's nearest pin
+  # where that lies beyond SPARE_FEED_REACH: the long wire is then the spare
+  # leaf's own and clocks only spare flops, not the gates on the feed.
+  set bx $x
+  set by $y
+  if { $feed_distance > $feed_reach } {
+    lassign $feed - bx by
+    incr far_feeds
+  }
   set name clkbuf_spare_$spare_leaf_index
   incr spare_leaf_index
   set buffer [odb::dbInst_create $block $leaf_master $name]
   set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
-  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setLocation [expr {int($bx)}] [expr {int($by)}]
   $buffer setPlacementStatus PLACED
   foreach iterm [$buffer getITerms] {
     if { [$iterm isInputSignal] } {
@@ -322,5 +348,5 @@ set most 0
 dict for {net count} $used_nets {
   set most [expr {max($most, $count)}]
 }
-puts [format "Spare flops: %d hung on %d leaves, %d of them on %d new spare leaves (at most %d a net, largest leaves %s), farthest %.1f um from a pin of its net" \
-  $hung [dict size $used_nets] $spare_leaf_flops [expr {[llength $spare_leaves] - $new_leaves}] $most $largest [expr {$farthest / double($dbu)}]]
+puts [format "Spare flops: %d hung on %d leaves, %d of them on %d new spare leaves (%d of those at a far feed; at most %d a net, largest leaves %s), farthest %.1f um from a pin of its net" \
+  $hung [dict size $used_nets] $spare_leaf_flops [expr {[llength $spare_leaves] - $new_leaves}] $far_feeds $most $largest [expr {$farthest / double($dbu)}]]
