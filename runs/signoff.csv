@@ -18,15 +18,15 @@ hawkshead_pos,wire_length_um,1.10859e+06
 pos_slice,bench_cycles,12599
 pos_slice,bench_first_dispatch_cycles,8
 pos_slice,bench_requests_per_kcycle,1000
-pos_slice,cell_area_um2,5067.13
+pos_slice,cell_area_um2,5012.74
 pos_slice,core_area_um2,16460.2
 pos_slice,die_area_um2,17052.8
 pos_slice,excepted_endpoints,0
 pos_slice,exceptions,4
-pos_slice,hold_slack_ns,0.00724
+pos_slice,hold_slack_ns,0.007102
 pos_slice,period_ns,1.25
-pos_slice,power_mw,38.1347
-pos_slice,setup_slack_ns,0.077081
+pos_slice,power_mw,38.1926
+pos_slice,setup_slack_ns,0.093906
 pos_slice,synth_cells,27441
-pos_slice,timed_endpoints,34738
-pos_slice,wire_length_um,304014
+pos_slice,timed_endpoints,34954
+pos_slice,wire_length_um,304154
