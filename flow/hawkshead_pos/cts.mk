@@ -89,9 +89,11 @@ export SPARE_LEAF_FLOPS = 8
 # (run r31).
 export SPARE_FEED_LEAVES = 2
 
-# Distance in um beyond which a spare leaf's buffer stands at its feed net
-# and not at its flops. The feed then carries one buffer input and a short
-# wire, and the spare leaf's own wire clocks only spare flops. Fed across up
-# to 172 um, the top's spare leaves loaded their feeds with up to 44 fF of
-# wire, against the 7 fF of 40 um (run r31).
+# Longest hop in um from a net that drives clock gates to a spare leaf.
+# Beyond it the leaf is fed through BUFx4f repeaters at most that far
+# apart, the first beside the feed, so that the feed carries one buffer
+# input and a short wire, and no wire of the spare leaf's branch is long.
+# Fed across up to 172 um, the top's spare leaves loaded their feeds with
+# up to 44 fF of wire; with the leaf's buffer at the feed, its own wire of
+# up to 294 um gave 219 ps of clock slew at TT (run r31).
 export SPARE_FEED_REACH = 40

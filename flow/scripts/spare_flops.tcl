@@ -188,11 +188,15 @@ if { $leaf_master eq "NULL" } {
 set feed_limit $::env(SPARE_FEED_LEAVES)
 set feed_leaves [dict create]
 
-# Where the nearest such net lies beyond SPARE_FEED_REACH, the spare leaf's
-# buffer stands at the net, not at the flop. Fed from nets up to 172 um
-# away, the spare leaves' wires loaded the gate-driving nets with up to
-# 44 fF, and the top took 496 more hold cells than with tied spare flops
-# (run r31).
+# Where the nearest such net lies beyond SPARE_FEED_REACH, the spare leaf
+# is fed through repeaters of SPARE_LEAF_CELL at most that far apart, the
+# first beside the feed. Fed across up to 172 um, the spare leaves' wires
+# loaded the gate-driving nets with up to 44 fF, and the top took 496 more
+# hold cells than with tied spare flops; with the leaf's buffer at the feed
+# instead, its own wire of up to 294 um gave the spare flops 219 ps of
+# clock slew at TT, against sign-off's 60 ps (run r31). The repeaters clock
+# the leaf later than the gates about it, and the chains, stitched by leaf,
+# see that skew on one link a leaf.
 set feed_reach [expr {$::env(SPARE_FEED_REACH) * $dbu}]
 set far_feeds 0
 
@@ -209,8 +213,7 @@ foreach inst [$block getInsts] {
         dict incr feed_leaves [[$iterm getNet] getName]
       }
     }
-    # Its flops join it near its first flop, which may lie far from the
-    # buffer where the buffer stands at its feed.
+    # Its flops join it near its first flop.
     lassign [$inst getLocation] bx by
     foreach sink [$net getITerms] {
       if { [$sink isInputSignal] } {
@@ -221,6 +224,53 @@ foreach inst [$block getInsts] {
     lappend spare_leaves [list $net $bx $by [expr {[llength [$net getITerms]] - 1}]]
     dict set net_clock [$net getName] [clock_port [$inst findITerm A]]
   }
+}
+
+# A repeater stands at the logic cell nearest to its point on the way, so
+# that it lands where the spare groups already reach. Placed on the straight
+# way, the top's repeaters landed in empty channels, and the tree stage
+# added 21 groups for their reach (run r31).
+set ::spare_logic_bins [dict create]
+set ::spare_logic_bin [expr {10 * $dbu}]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master isBlock]
+       || [regexp {^(spare_|clkbuf_spare_|TAP|PHY|FILLER)} [$inst getName]]
+       || [$inst getPlacementStatus] eq "NONE" } {
+    continue
+  }
+  set box [$inst getBBox]
+  set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+  set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+  dict lappend ::spare_logic_bins "[expr {$cx / $::spare_logic_bin}] [expr {$cy / $::spare_logic_bin}]" [list $cx $cy]
+}
+
+proc logic_near { x y } {
+  set bins $::spare_logic_bins
+  set bin $::spare_logic_bin
+  set bx [expr {int($x) / $bin}]
+  set by [expr {int($y) / $bin}]
+  for { set ring 0 } { $ring < 64 } { incr ring } {
+    set best ""
+    for { set i [expr {$bx - $ring}] } { $i <= $bx + $ring } { incr i } {
+      for { set j [expr {$by - $ring}] } { $j <= $by + $ring } { incr j } {
+        if { max(abs($i - $bx), abs($j - $by)) != $ring || ![dict exists $bins "$i $j"] } {
+          continue
+        }
+        foreach point [dict get $bins "$i $j"] {
+          set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+          if { $best eq "" || $distance < $best_distance } {
+            set best $point
+            set best_distance $distance
+          }
+        }
+      }
+    }
+    if { $best ne "" } {
+      return $best
+    }
+  }
+  return [list $x $y]
 }
 
 proc spare_leaf_for { x y } {
@@ -255,25 +305,40 @@ proc spare_leaf_for { x y } {
   }
   dict incr feed_leaves [[lindex $feed 0] getName]
 
-  # The buffer stands beside the flop, or beside its feed's nearest pin
-  # where that lies beyond SPARE_FEED_REACH: the long wire is then the spare
-  # leaf's own and clocks only spare flops, not the gates on the feed.
-  set bx $x
-  set by $y
+  set source [lindex $feed 0]
+  set name clkbuf_spare_$spare_leaf_index
   if { $feed_distance > $feed_reach } {
-    lassign $feed - bx by
+    lassign $feed - fx fy
+    set hops [expr {int(ceil(double($feed_distance) / $feed_reach))}]
+    for { set hop 0 } { $hop < $hops } { incr hop } {
+      set repeater [odb::dbInst_create $block $leaf_master ${name}_hop$hop]
+      set hop_net [odb::dbNet_create $block ${name}_hop${hop}_net]
+      $hop_net setSigType CLOCK
+      lassign [logic_near [expr {$fx + ($x - $fx) * $hop / double($hops)}] \
+        [expr {$fy + ($y - $fy) * $hop / double($hops)}]] rx ry
+      $repeater setLocation [expr {int($rx)}] [expr {int($ry)}]
+      $repeater setPlacementStatus PLACED
+      foreach iterm [$repeater getITerms] {
+        if { [$iterm isInputSignal] } {
+          $iterm connect $source
+        } elseif { [$iterm isOutputSignal] } {
+          $iterm connect $hop_net
+        }
+      }
+      dict set net_clock [$hop_net getName] [dict get $net_clock [[lindex $feed 0] getName]]
+      set source $hop_net
+    }
     incr far_feeds
   }
-  set name clkbuf_spare_$spare_leaf_index
   incr spare_leaf_index
   set buffer [odb::dbInst_create $block $leaf_master $name]
   set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
-  $buffer setLocation [expr {int($bx)}] [expr {int($by)}]
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
   $buffer setPlacementStatus PLACED
   foreach iterm [$buffer getITerms] {
     if { [$iterm isInputSignal] } {
-      $iterm connect [lindex $feed 0]
+      $iterm connect $source
     } elseif { [$iterm isOutputSignal] } {
       $iterm connect $net
     }
@@ -348,5 +413,5 @@ set most 0
 dict for {net count} $used_nets {
   set most [expr {max($most, $count)}]
 }
-puts [format "Spare flops: %d hung on %d leaves, %d of them on %d new spare leaves (%d of those at a far feed; at most %d a net, largest leaves %s), farthest %.1f um from a pin of its net" \
+puts [format "Spare flops: %d hung on %d leaves, %d of them on %d new spare leaves (%d of those through repeaters; at most %d a net, largest leaves %s), farthest %.1f um from a pin of its net" \
   $hung [dict size $used_nets] $spare_leaf_flops [expr {[llength $spare_leaves] - $new_leaves}] $far_feeds $most $largest [expr {$farthest / double($dbu)}]]
