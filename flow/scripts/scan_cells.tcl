@@ -110,5 +110,18 @@ proc synchronizer_last { order } {
   if { $index >= 0 && $index != $last } {
     set order [lreplace [linsert $order [expr {$last + 1}] [lindex $order $index]] $index $index]
   }
+  # Nor does a spare flop begin a chain, since the scan input's budget counts
+  # from the mean arrival: a spare flop on a spare leaf fed through repeaters
+  # began the core_clk chain 64.8 ps after the mean at SS, against the
+  # port skew of 62.5 ps that sign-off allows (run r31).
+  set last [expr {[llength $order] - 1}]
+  for { set index 0 } { $index < $last } { incr index } {
+    if { ![string match spare_* [[lindex $order $index 0] getName]] } {
+      break
+    }
+  }
+  if { $index > 0 && $index < $last } {
+    set order [linsert [lreplace $order $index $index] 0 [lindex $order $index]]
+  }
   return $order
 }
