@@ -80,47 +80,47 @@ set_propagated_clock [all_clocks]
 # core_clk arrival in ps: mean of the registers, reference pin
 switch -- $corner_role {
   slow {
-    # SS   362.12   362.12
-    set core_outside [list -clock core_clk -reference_pin [get_pins {u_memory.g_slot[3].ar_line_q[33]$_DFF_P_/CLK}]]
+    # SS   361.69   361.69
+    set core_outside [list -clock core_clk -reference_pin [get_pins {u_crossbar.g_request[3].line_q[31]$_DFFE_PP_/CLK}]]
   }
   fast {
-    # FF   219.93   219.93
-    set core_outside [list -clock core_clk -reference_pin [get_pins {spare_g208_flop1/CLK}]]
+    # FF   218.34   218.34
+    set core_outside [list -clock core_clk -reference_pin [get_pins {u_response1.g_slot[35].id_q[9]$_DFF_P_/CLK}]]
   }
   default {
-    # TT   271.25   271.25
-    set core_outside [list -clock core_clk -reference_pin [get_pins {spare_g009_flop0/CLK}]]
+    # TT   270.04   270.04
+    set core_outside [list -clock core_clk -reference_pin [get_pins {u_response0.g_slot[28].id_q[8]$_DFF_P_/CLK}]]
   }
 }
 
 # lite_clk arrival in ps: mean of the registers, reference pin
 switch -- $corner_role {
   slow {
-    # SS   360.89   360.89
-    set lite_outside [list -clock lite_clk -reference_pin [get_pins {u_lite_slave.ar_word_q[5]$_DFFE_PP_/CLK}]]
+    # SS   360.74   360.74
+    set lite_outside [list -clock lite_clk -reference_pin [get_pins {u_lite_slave.aw_word_q[9]$_DFFE_PP_/CLK}]]
   }
   fast {
-    # FF   216.57   216.57
-    set lite_outside [list -clock lite_clk -reference_pin [get_pins {u_lite_slave.rdata_q[25]$_DFFE_PP_/CLK}]]
+    # FF   215.81   215.82
+    set lite_outside [list -clock lite_clk -reference_pin [get_pins {u_lite_slave.rdata_q[24]$_DFFE_PP_/CLK}]]
   }
   default {
-    # TT   268.59   268.59
-    set lite_outside [list -clock lite_clk -reference_pin [get_pins {u_lite_slave.rdata_q[26]$_DFFE_PP_/CLK}]]
+    # TT   267.97   267.97
+    set lite_outside [list -clock lite_clk -reference_pin [get_pins {u_lite_slave.rdata_q[23]$_DFFE_PP_/CLK}]]
   }
 }
 
 # pt_clk arrival in ps: mean of the registers, reference pin
 switch -- $corner_role {
   slow {
-    # SS   313.11   325.48
+    # SS   316.63   331.19
     set pt_outside [list -clock pt_clk -reference_pin [get_pins {u_reset.u_pt_reset.stage2_q$_DFF_PN0_/CLK}]]
   }
   fast {
-    # FF   204.35   207.53
+    # FF   207.46   212.29
     set pt_outside [list -clock pt_clk -reference_pin [get_pins {u_reset.u_pt_reset.stage2_q$_DFF_PN0_/CLK}]]
   }
   default {
-    # TT   243.67   250.25
+    # TT   246.90   255.34
     set pt_outside [list -clock pt_clk -reference_pin [get_pins {u_reset.u_pt_reset.stage2_q$_DFF_PN0_/CLK}]]
   }
 }
