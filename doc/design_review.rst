@@ -19,7 +19,9 @@ and those changes alone. DR-21 to DR-25 came from a review of the clock plan
 of release 1.1 (specification sections 5, 7 and 12.10), from the
 requirements and the plan alone. DR-26 to DR-31 came from a review of the
 spare-cell plan (specification sections 15 and 12.11), from the
-requirements and the plan alone. Each fix is now part of the
+requirements and the plan alone. DR-32 was found when the lock check of
+continuous integration refused a change to the scan shift's locked
+script. Each fix is now part of the
 Hawkshead-PoS specification and interface. Runs are named as the testbench
 names them, and a check marked planned does not exist yet.
 
@@ -368,10 +370,24 @@ The findings are listed below.
        more than its clock pin, and a ``BUFx4`` leaf makes its sinks
        4.6 ps later at SS, not 2 ps.
      - Low
-     - Section 15.4 gives 1.85 uW a flop. The slice's leaves are driven by
-       ``BUFx6f`` to ``BUFx10`` cells, and a change re-times its leaf's
-       paths in any case.
-     - Specification, section 15.4.
+     - The spare flops now hang on leaves from the start (DR-32), so their
+       clock power and the leaves' delay are in every sign-off run and in
+       section 15.4's table.
+     - Specification, section 15.4, and the sign-off runs of run r31.
+   * - DR-32
+     - With their clocks tied and off the chains, the spare flops fail the
+       scan shift's chain count (108 flops clocked from no port), and the
+       script that counts them is part of the locked testbench, so the
+       plan's tied flops cannot pass the shift check.
+     - High
+     - Each spare flop hangs on an ungated leaf of its clock, or on a spare
+       leaf fed from the nearest net that drives clock gates, once the tree
+       stands, takes the
+       scan enable of its nearest register of the same clock and goes into
+       that register's chain, so every scan flop shifts (section 15.4). The
+       tree is built without them.
+     - Scan shift of both levels (runs r31 and r32), and the floorplan
+       check's chain count.
 
 2 Model counterexamples
 =======================

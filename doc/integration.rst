@@ -332,13 +332,14 @@ fast      FF                             hold
 ========  =============================  ========================
 
 Against flat timing of the top with the slices' netlists and parasitics at
-SS, TT and FF (``make model-compare``, run r24), the views agree within
-0.4 ps on every input class, and read the output classes up to 1.2 ps
-optimistic for setup and 0.6 ps for hold. The slice's output buffers drive
+SS, TT and FF (``make model-compare``), the views of release 1.2 (run r32)
+agree within 0.4 ps on every input class, and read the output classes up
+to 1.52 ps optimistic for setup (FF ``stat_output``) and 0.42 ps for hold;
+those of release 1.1 (run r24) read 1.2 ps and 0.6 ps. The slice's output buffers drive
 13 to 27 ps of wire inside the slice, and a parent that times the slice by
 its view times that net in two pieces at the pin, which the view cannot
 carry. No class reads setup more than 2.6 ps pessimistic. A parent that
-closes timing on the views must keep 1.5 ps of margin on paths that leave
+closes timing on the views must keep 2 ps of margin on paths that leave
 the slice's outputs and 0.5 ps on paths into its inputs, or time the slice
 flat. All timing through the SRAMs rests on their typical-only views with
 the project's derates and is an estimate.
@@ -348,8 +349,10 @@ the project's derates and is an estimate.
 
 Both levels carry groups of spare cells in their base layers (Hawkshead-PoS
 specification, section 15). Each group holds two scan flops, XOR and XNOR,
-NAND2, NOR2, AOI and OAI gates, inverters and buffers, with every input on
-the group's tie net and every output open. Nine groups stand abutted as a
+NAND2, NOR2, AOI and OAI gates, inverters and buffers. Every gate input and
+each flop's ``D`` is on the group's tie net and every gate output is open,
+while each flop hangs on a leaf of the clock tree and is a link of a scan
+chain (specification, section 15.4). Nine groups stand abutted as a
 tile at each unit where changes are likeliest, and a counter is built in
 one tile. The cells are named ``spare_gNNN_`` by group, and
 ``views/LEVEL/LEVEL.spares.txt`` lists each group with its place and the
@@ -368,11 +371,13 @@ in ``views/LEVEL/LEVEL.base.sha256``. It takes the nearest groups that hold
 the cells it needs, disconnects their inputs from the tie net, joins them
 into the new nets, and routes the touched nets again. It moves, adds and
 resizes no cell, so the base layers and the fill stay as they are. A spare
-flop's clock pin joins the nearest leaf net of its clock domain, and the
-change re-times that leaf's paths, which come about 2 ps later at SS.
-A spare flop left off the scan chains loses the scan test of the logic
-that only it reaches, or the change stitches it into a chain of the same
-leaf.
+flop is already clocked from a leaf of its clock (``core_clk`` in the
+slice; ``core_clk``, ``lite_clk`` or ``pt_clk`` at the top) and stitched
+into that clock's chain, so the change joins only its ``D`` and ``QN`` and
+the flop stays under scan test. A change that
+needs the flop on another clock moves its clock pin to a leaf of that
+clock and its chain link to that clock's chain, in metal, and the scan
+shift simulation then checks the changed chains.
 
 A change inside ``pos_slice`` changes the partition, so all four instances
 ``u_slice0`` to ``u_slice3`` change alike, and the slice's LEF, timing
@@ -390,8 +395,8 @@ The following items are open or rest on estimates.
   in the whole block against 121,000 (Hawkshead-PoS specification, section
   11), most of them repair and port-buffer cells and the top's larger
   netlist.
-* The slice's timing views read the output classes up to 1.2 ps optimistic
-  against flat timing (section 7.2).
+* The slice's timing views read the output classes up to 1.52 ps
+  optimistic against flat timing (section 7.2).
 * The ``pt_clk`` west strip is clocked ahead of the east strip by design,
   and its earliest register lies 45.6 ps before the mean at SS, against the
   50 ps of port skew allowed.

@@ -337,7 +337,8 @@ Tree                  Structure                                       SS / TT / 
 The SRAM clock pins are taken off the tree before it is built and hung on
 the register tree afterwards, each through a buffer of its own beside the
 nearest leaf of the same clock, so that an SRAM is clocked with the
-registers around it and not on a tree of its own.
+registers around it and not on a tree of its own. In the slice that buffer
+is fed two stages above the leaf's parent (section 11).
 
 The slice's own tree is balanced at the top. The slice's Liberty views carry
 its insertion delay as clock-tree paths, and the top's tree builder feeds
@@ -613,7 +614,7 @@ and first-dispatch goals are given in the Hawkshead-PoS interface, section 8.
 Item                                  ``pos_slice``           ``hawkshead_pos``
 ====================================  ======================  ======================
 Cells, estimate of the requirements   26,000                  17,000
-Cells, synthesized (RTL 1bc76e2)      27,441                  30,139
+Cells, synthesized (RTL 1bc76e2)      27,441                  30,097
 Registers, synthesized                8,050                   10,614
 SRAMs                                 7                       4
 Static IR drop                        1.0% from its pins      2.0% from the bumps
@@ -621,9 +622,9 @@ Utilization                           54%                     set by the die
 Die area, limit                       17,200 um2              117,000 um2
 ====================================  ======================  ======================
 
-The top's count is that of release 1.2, whose slice views time the black
-boxes a little differently (30,158 in release 1.1 and 30,142 in release
-1.0). The slice synthesizes
+The top's count is that of release 1.2 (run r32), whose slice views time
+the black boxes a little differently (30,139 in the first layouts of
+release 1.2, 30,158 in release 1.1 and 30,142 in release 1.0). The slice synthesizes
 near its estimate. The top is 1.8 times its estimate,
 because the read-return buffer and the response merge keep the ID and state
 of 64 lines and 64 write slots per port in flops. Its registers by unit are
@@ -634,37 +635,48 @@ byte strobes.
 
 The layout adds cells to each netlist. The counts of the routed layouts are
 given below by class, as the flow step names them (``scripts/layout_cells.tcl``),
-for release 1.1 (run r24) and for release 1.2 with its spare cells (run r28).
+for release 1.1 (run r24) and for release 1.2 with its spare cells (run r31).
 Endcaps and taps are the row cells of the kit. The hold cells include those
-of the ECO on the routed database.
+of the ECO on the routed database, and the clock tree includes the SRAMs'
+clock buffers and, in release 1.2, the spare leaves.
 
 ===========================  ==============  ==============  ==============  ==============
-Class                        Slice, r24      Slice, r28      Top, r24        Top, r28
+Class                        Slice, r24      Slice, r31      Top, r24        Top, r31
 ===========================  ==============  ==============  ==============  ==============
-Synthesized cells            27,188          27,117          31,454          31,486
-Setup and design repair      2,201           2,288           7,755           7,792
-Hold                         222             822             1,648           1,658
-Port buffers                 719             719             3,093           3,028
-Clock tree                   465             490             669             618
+Synthesized cells            27,188          27,095          31,454          31,240
+Setup and design repair      2,201           2,309           7,755           7,844
+Hold                         222             131             1,648           1,495
+Port buffers                 719             719             3,093           3,067
+Clock tree                   465             491             669             814
 Taps and endcaps             2,262           2,262           10,753          10,753
-Spares                       0               1,188           0               5,016
-Placed, without fill         33,057          34,886          55,372          60,351
+Spares                       0               1,188           0               5,060
+Placed, without fill         33,057          34,195          55,372          60,273
 ===========================  ==============  ==============  ==============  ==============
 
-The slice's hold cells rose from 222 to 822, and 634 of them stand on the
-write buffer's SRAM inputs. In the tree of run r28 the SRAM buffer hung
-beside the banks' nearest leaf arrives about 72 ps after the write-data
-registers at FF (182 ps against 110 ps at ``u_write_buffer.head_q[53]``),
-so each of those inputs takes two or three delay cells to reach the SRAM's
-50 ps of hold. The 600 more cells add about 45 um2, and the slice still routes at
-53.94%. This is listed in signoff/pending.
+In run r28 the slice's hold cells rose from 222 to 822, and 634 of them
+stood on the write buffer's SRAM inputs: the SRAM buffer hung beside the
+banks' nearest leaf arrived up to 72 ps after the write-data registers at
+FF, so each input took two or three delay cells to reach the SRAM's 50 ps
+of hold. Each SRAM's buffer is now fed two stages of the tree above the
+nearest leaf's parent (``CTS_SRAM_UP`` in the slice's ``cts.mk``), which
+the banks' inputs afford: their address and enable inputs kept 234 ps of
+setup at SS and the data inputs 700 ps. The slice then holds 131 hold
+cells, 31 of them on SRAM inputs (run r31).
 
-The whole block (four slices and the top) now holds about 187,600 placed
-cells without fill, or about 167,800 without taps and endcaps, against
-about 121,000 in the requirements and 199,000 in release 1.0. The
-difference to the requirements is the top's netlist (about 14,000 over its
-estimate), the repair cells (about 16,600) and the port buffers (about
-6,000). Section 12.10 gives the hold cells by class.
+The top holds 1,495 hold cells, 153 fewer than release 1.1. Laid out once
+more with the same slice views and its spare flops tied, it held 1,648
+(run r31). The spare flops' scan hops take 73 cells against 33 there, and
+the other register paths 408 against 423, the ports 1,006 against 1,183
+and the SRAM inputs 8 against 9 (section 15.4). The top's clock tree
+holds 177 cells of the spare flops: 50 spare leaves and 127 repeaters.
+
+The whole block (four slices and the top) now holds about 197,100 placed
+cells without fill, or about 177,300 without taps and endcaps, against
+about 121,000 in the requirements, 187,600 in release 1.1 and 199,000 in
+release 1.0. The difference to the requirements is the top's netlist
+(about 14,000 over its estimate), the repair cells (about 17,100), the
+port buffers (about 6,000) and the 9,812 spare cells. Section 12.10 gives
+the hold cells by class.
 
 12 Derivations
 ==============
@@ -1010,9 +1022,9 @@ Distance  Registers  Added, median  Added, most  Slack needed  Share    Kept
 
 A one-group change 24 um away therefore keeps the floor on about 78% of
 the slice's registers. At the top, where most paths have more slack, it
-kept the floor on all 150 registers sampled at 24 um and on 96.7% at
-32 um. The most that it added there, 519 ps, came behind an ``OAI21xp5``
-that then drove the wire to the group. Of the slice's registers with less
+kept the floor on 99.3% of the 150 registers sampled at 24 um and on
+97.3% at 32 um, where it added up to 345 ps (run r31, on the top's
+placement of release 1.2; run r28 gave 100% and 96.7%). Of the slice's registers with less
 than 326 ps, most are the write buffer's output registers, whose paths
 start at the SRAMs and the memory-port handshake, and the others are
 mostly in the ready queue and the dispatch. The tiles at the allocate and
@@ -1036,15 +1048,15 @@ term for saturation, and a ``BUFx4f`` spreads the gated enable to the 16
 toggle gates. Each bit then has its XOR and its reset NOR. Its longest
 path, built from a tile's own cells with each stage driving the inputs
 that it drives in the counter, arrived at 539 ps and kept +628 ps at SS in
-the slice (+620 ps at the top). A ripple carry from the same cells takes
+the slice (+632 ps at the top in run r31). A ripple carry from the same cells takes
 70 to 85 ps a stage at SS and cannot close 16 stages in the cycle.
 
 The counter's enable comes from a register of the level through the
 ``BUFx4f`` of the groups on its way, in hops of at most 36 um where logic
 lies. From the slice's register farthest from the allocate tile
 (191.6 um), seven hops arrived at 453 ps with +719 ps of slack. At the
-top, 11 hops over 340 um arrived at 608 ps with +562 ps. That is about
-1.9 ps per um in the slice and 1.5 at the top, so the counter's reach is set
+top, 14 hops over 348 um arrived at 700 ps with +471 ps (run r31). That
+is about 1.9 ps per um in the slice and 2.0 at the top, so the counter's reach is set
 at 200 um, where an event net that arrives by about 700 ps keeps the
 floor. The count leaves the tile from its flops and reaches the logic that
 reads it in about the same time.
@@ -1172,7 +1184,8 @@ line and branch coverage run in continuous integration with the bench.
 
 Both levels carry groups of spare cells, so that a change found after the
 base layers are made can be built in metal only. The spares are placed
-with the logic, tied off and kept from every repair of the flow. The plan
+with the logic, tied off but for the flops' clock and scan pins, and kept
+from every repair of the flow. The plan
 is ``flow/spares.plan``, and its derivation is given in section 12.11.
 
 15.1 Groups
@@ -1206,11 +1219,12 @@ Cell                       Count  Class   Use in a change
 
 A group has 22 cells and 2.23 um2. Its cells carry the prefix
 ``spare_gNNN_`` with the group's number, followed by the class and an
-index (``spare_g012_nand2``). Every input, clock pins included, is on the
-group's tie net ``spare_gNNN_low``, and every output is left open. The
-spares are ``dont_touch``, so repair, resizing and the tree builder neither
-remove nor use them. Their clock pins are tied, so they are no sinks of the
-tree.
+index (``spare_g012_nand2``). Every gate input and each flop's ``D`` is on
+the group's tie net ``spare_gNNN_low``, and every gate output is left
+open. The flops are sinks of the clock tree and links of the scan chains
+(section 15.4). The spares are ``dont_touch``, so repair and resizing
+neither remove nor use them, and the spare report fails on a spare whose
+cell is not the plan's.
 
 15.2 Kinds of change
 --------------------
@@ -1283,20 +1297,20 @@ Level              Units where changes are likeliest
 =================  ===============================================================================
 
 The groups of each level are counted below from its spare report on the
-routed layouts of run r28. The shares are of the level's standard cells
+routed layouts of run r31. The shares are of the level's standard cells
 without taps, fill and decap.
 
 =================  ======  =====  =========  ==========  ==============  =============
 Level              Groups  Tiles  Cells      Area (um2)  Share of cells  Share of area
 =================  ======  =====  =========  ==========  ==============  =============
-``pos_slice``      54      2      1,188      120.5       3.6%            2.4%
-``hawkshead_pos``  228     6      5,016      508.6       10.1%           6.8%
+``pos_slice``      54      2      1,188      120.5       3.7%            2.4%
+``hawkshead_pos``  230     6      5,060      513.1       10.2%           6.9%
 =================  ======  =====  =========  ==========  ==============  =============
 
 The top needs more groups for its size because its logic lies in bands,
 strips and channels 12 to 60 um wide around the slices, and a 23.76 um
 grid square that holds any of it takes a group. The pictures below show
-the routed slice and top of run r28 with their groups in red
+the routed slice and top of run r31 with their groups in red
 (``make picture``). The tiles are the large marks at the allocate and
 tracker logic of the slice and at the Lite registers, the memory port and
 the response merge of the top, where two more tiles serve the logic that
@@ -1309,36 +1323,91 @@ lies beyond 200 um of those.
    :width: 600
 
 The spares count toward utilization, the cell list and the SLVT share like
-every other cell. The slice routes at 53.94% (run r28), within the 54% of
+every other cell. The slice routes at 53.61% (run r31), within the 54% of
 the specification and the outline of section 12.1.
 
 15.4 Clock and scan of a spare flop
 -----------------------------------
 
-A spare flop's clock pin is tied low, so the flop is no sink of the tree,
-draws no clock power and needs no skew budget. A change that uses it joins
-its clock pin to the nearest leaf net of its domain in metal. In the
-routed slice of run r27, the 427 leaves of ``core_clk`` drive 1 to 33
-sinks (median 19), and 290 of them drive fewer than 24. A leaf of 28 sinks
-or fewer has room for one more, since the tree builder itself made leaves
-of 33. One more sink adds about 2.4 fF (the clock pin and about 10 um of
-wire), which makes that leaf about 2 ps later at SS and 1 ps at FF, inside
-the hold margin of each level (section 12.10). The change then re-times
-the paths of that leaf. At TT a used spare flop on ``core_clk`` draws about
-1.85 uW (0.9 uW in its clock pin from the kit's Liberty, 0.94 uW in the
-2.4 fF that it adds to the leaf), or about 30 uW for a 16-bit counter.
+Each spare flop is clocked and scanned like a register of its level, so
+that the scan shift through every chain counts and shifts it, and a change
+that uses the flop keeps its scan test. The plan first tied the flops'
+clocks, but the scan shift fails on a scan flop that no clock port reaches
+(design review, DR-32). Once the tree stands, the flow hangs each spare flop
+on the tree (``flow/scripts/spare_flops.tcl``, in the tree stage before the
+chains are stitched again by leaf) by these rules:
 
-The spare flops are off the scan chains, with ``SI`` and ``SE`` tied low.
-The floorplan check counts them apart and requires every other scan flop
-on a chain. A change that leaves its flop off the chains loses the scan
-test of the flop and of the logic that only it observes or controls: up to
-about 90 cells for a counter, or 0.3% of the slice's cells. A change that
-keeps the coverage stitches its flop into a chain in metal: it cuts the hop
-between two chained flops on the same leaf near the group, joins ``SI`` to
-the first one's ``QN`` and its own ``QN`` to the second one's ``SI``, and
-ties ``SE`` to that leaf's ``scan_en`` net. The scan shift simulation takes
-each chain's length and parity from the stitched netlist, so it checks the
-longer chain without a change.
+* The spare clocks are the chained clocks: ``core_clk`` in the slice, and
+  ``core_clk``, ``lite_clk`` and ``pt_clk`` at the top (``SPARE_CLOCKS``).
+  The groups in the pass-through strips take ``pt_clk``: with the two
+  others alone they hung up to 197 um from their leaf.
+* A flop takes the nearest ungated, non-inverting leaf of a spare clock
+  within 30 um (``SPARE_LEAF_REACH``) that has fewer sinks than the
+  largest leaf that the tree builder made for that clock, and takes at most
+  four spare flops (``SPARE_NET_FLOPS``). A flop adds its 0.6-fF clock pin
+  and a few um of wire, so four make the leaf about 2 ps later at SS.
+* No flop hangs behind a clock gate. Such a flop holds its state while the
+  gate is shut, and sign-off's equivalence check could not decide its next
+  state.
+* A flop with no such leaf in reach takes a spare leaf, a ``BUFx4f``
+  (``SPARE_LEAF_CELL``) for up to eight flops within 30 um, fed from the
+  nearest net that drives clock gates, so that it is clocked about as late
+  as the gated leaves about it. Most of the top's registers lie behind
+  clock gates (7,534 of 9,380 on ``core_clk``), so more than half of its spare
+  flops take spare leaves. A feed net takes at most two spare leaves
+  (``SPARE_FEED_LEAVES``), and where the feed lies more than 40 um away the
+  leaf is fed through ``BUFx4f`` repeaters about 40 um apart, the first
+  beside the feed and each at the logic cell nearest to its point on the
+  way (``SPARE_FEED_REACH``), so that no long wire loads a feed or slows a
+  spare flop's clock edge, and the repeaters lie where the groups reach. Such a leaf comes later than the
+  gated leaves about it, and since the chains are stitched by leaf, one
+  link a leaf sees that skew.
+* The flop takes the scan enable of its nearest register of the same clock
+  and goes into that register's chain just ahead of it. No spare flop ends
+  or begins a chain, since the scan ports' budgets count from the mean
+  arrival: one that ended the ``pt_clk`` chain missed the scan output's
+  budget by 185 ps at SS, and one on a repeated leaf that began the
+  ``core_clk`` chain lay 64.8 ps after the mean, against 62.5 ps of port
+  skew.
+* Once stitched, the flops are ``dont_touch``, and groups placed by the
+  tree stage's later repair are hung at once.
+
+The tree is built without the spares, so they move none of its branches:
+given to the tree builder, the flops took the top's hold buffers before
+routing from 1,543 to 2,211 and, with those on ``pt_clk``, to 2,673 (run
+r31). The spare flops as hung are listed below (run r31). Their power is
+the sign-off ``power`` check's instance list at TT on the workload, and the
+hold cells are those of the routed layout. The top with the same slice views
+and its spare flops tied was laid out once for the comparison. Distances
+run between cell origins, in x plus y.
+
+=========================================  ================  ================
+Figure                                     ``pos_slice``     ``hawkshead_pos``
+=========================================  ================  ================
+Spare flops                                108               460
+On leaves of the tree builder              107 on 46 leaves  210 on 91 leaves
+On spare leaves                            1 on 1            250 on 50
+Spare leaves fed through repeaters         0                 36, with 127
+                                                             repeaters
+Farthest flop from its leaf's nearest      25.8 um           32.0 um
+other cell, leaves of the tree builder
+Farthest flop from its spare leaf's        1.0 um            36.5 um
+buffer
+Clock power of the spare flops             0.105 mW (0.27%)  0.465 mW (0.22%)
+Power of the spare leaves and repeaters    0.002 mW          0.687 mW (0.33%)
+Hold cells, spare flops tied               --                1,648
+Hold cells, spare flops hung               131               1,495
+=========================================  ================  ================
+
+A change that uses a spare flop joins its ``D`` and ``QN`` to the change's
+nets and keeps its clock, scan enable and chain link, so the flop and the
+logic in front of it stay under scan test. ``QN`` then feeds both the
+change and the next flop's ``SI``. A change whose register belongs to
+another clock moves the flop's clock pin to the nearest leaf of that clock
+in metal, joins its chain neighbours to each other, and stitches it into
+that clock's chain between two flops of that leaf. The scan shift
+simulation takes each chain's length and parity from the netlist, so it
+checks the changed chains without a change of its own.
 
 15.5 Metal-only changes
 -----------------------

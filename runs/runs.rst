@@ -64,6 +64,10 @@ r29  release runs of 1.2         sign-off   +77.1 /     0    +7.2 /     0       
                                             +137.0           +7.1                 0    114,315
 r30  make signoff, release 1.2   sign-off   +77.1 /     0    +7.2 /     0         0 /  16,460 /
                                             +137.0           +7.1                 0    114,315
+r31  spare flops on the tree     sign-off   +93.9 /     0    +7.1 /     0         0 /  16,460 /
+                                            +119.2           +7.1                 --   114,315
+r32  release runs of 1.2         sign-off   +93.9 /     0    +7.1 /     0         0 /  16,460 /
+                                            +119.2           +7.1                 0    114,315
 ===  ==========================  =========  ==========  ===  =========  ========  ===  ================
 
 Where two figures stand in one cell, the first is ``pos_slice`` and the
@@ -119,3 +123,5 @@ figures that later runs are compared with.
 * r28: counter tiles, groups after each repair, and reaches timed by STA (r28_spare_tiles.rst)
 * r29: release runs of 1.2 (r29_release.rst)
 * r30: make signoff from a clean checkout of release 1.2 (r30_make_signoff.rst)
+* r31: spare flops on the clock tree and the scan chains (r31_spare_flops_on_tree.rst)
+* r32: record and release runs of 1.2 with its spare flops on the tree (r32_release.rst)
