@@ -15,7 +15,10 @@ electrical and structure checks, all of which passed. ``signoff run
 commit 3a2d415. The commits between them change the flow's handling of
 far spare leaves and chain heads, which the slice does not meet: its
 layout rebuilt after them came out equal byte for byte, and its committed
-views are unchanged. Only documents changed after commit 3a2d415.
+views are unchanged. The slice's release run was repeated at commit
+9b9fb9c, which holds every flow change of this release, and passed again;
+its excerpt is that of the repeated run. Only documents changed after
+commit 3a2d415.
 
 1 Sign-off
 ==========
