@@ -44,6 +44,9 @@ endef
 SIGNOFF_EXTRACTOR ?= $(shell command -v openroad)
 export SIGNOFF_EXTRACTOR
 
+# The SDC views pick their reference pins with sign-off's timer.
+SIGNOFF_TIMER ?= $(SIGNOFF_EXTRACTOR)
+
 layout_work    = $(CURDIR)/build/$(1)/flow
 layout_results = $(call layout_work,$(1))/results/asap7/$(1)/base
 

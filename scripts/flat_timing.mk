@@ -28,12 +28,16 @@ FLAT_KIT_DIR ?= $(or $(KIT_DIR),$(FLOW_HOME)/platforms/asap7)
 FLAT_LIB_DIR ?= $(FLAT_KIT_DIR)/lib/NLDM
 
 # $(call flat_liberty,CORNER): every threshold the layouts use, then the
-# SRAMs' typical views
+# SRAMs' typical views. The sequential cells come from the copies whose
+# clock gates time their output unconditionally, as sign-off reads them:
+# with the kit's own, no register behind a clock gate had a clock arrival
+# in shift mode, where scan_en holds the gates' SE at 1 (run r33).
+FLAT_SEQ_LIB_DIR ?= $(GATE_FREE_LIB_DIR)
 flat_liberty = $(foreach vt,RVT LVT SLVT, \
   $(FLAT_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
   $(FLAT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
   $(FLAT_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
-  $(FLAT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(FLAT_SEQ_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
   $(FLAT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) \
   $(foreach sram,$(FLAT_SRAMS),$(FLAT_LIB_DIR)/$(sram).lib)
 
@@ -88,7 +92,8 @@ FLAT_ESTIMATE_LEF ?= $(FLAT_KIT_DIR)/lef/asap7_tech_1x_201209.lef \
   $(FLAT_KIT_DIR)/lef/fakeram7_64x256.lef \
   build/$(FLAT_BLOCK)/abstract/$(FLAT_BLOCK).lef
 
-$(FLAT_ESTIMATE)/$(FLAT_TOP).spef: $(FLAT_TOP_RESULTS)/$(FLAT_TOP_STAGE).def $(FLAT_TOP_RESULTS)/$(FLAT_TOP_STAGE).v
+$(FLAT_ESTIMATE)/$(FLAT_TOP).spef: $(FLAT_TOP_RESULTS)/$(FLAT_TOP_STAGE).def $(FLAT_TOP_RESULTS)/$(FLAT_TOP_STAGE).v \
+    $(GATE_FREE_LIBS)
 	mkdir -p $(@D)
 	cp $(FLAT_TOP_RESULTS)/$(FLAT_TOP_STAGE).def $(@D)/$(FLAT_TOP).def
 	cp $(FLAT_TOP_RESULTS)/$(FLAT_TOP_STAGE).v $(@D)/$(FLAT_TOP).v
@@ -135,7 +140,7 @@ flat_command = \
 
 # Each run keeps its exit code, so that every mode and corner is timed
 # before the summary fails.
-$(FLAT_RUN_DIR)/%/rc: FORCE $(FLAT_TOP_DEPENDS)
+$(FLAT_RUN_DIR)/%/rc: FORCE $(FLAT_TOP_DEPENDS) $(GATE_FREE_LIBS)
 	@rm -rf $(@D)
 	@mkdir -p $(@D)
 	@echo "flat timing $* on the top's $(FLAT_TOP_WIRES) wires"
@@ -172,7 +177,7 @@ model_command = \
   MODEL_SDC=$(call flat_sdc,func) $(3) \
   $(FLAT_TIMER) scripts/model_timing.tcl > $(2)/model.log 2>&1
 
-$(TIMING_MODEL_DIR)/%/figures.txt: FORCE
+$(TIMING_MODEL_DIR)/%/figures.txt: FORCE $(GATE_FREE_LIBS)
 	@rm -rf $(@D)
 	@mkdir -p $(@D)
 	@echo "top with timing models, func $*"
@@ -185,7 +190,7 @@ model-compare: $(foreach corner,$(MODEL_CORNERS),$(TIMING_MODEL_DIR)/$(corner)/f
 	  | tee $(TIMING_MODEL_DIR)/compare.txt
 
 # A top whose slice has no timing model must stop the run.
-test-model-timing:
+test-model-timing: $(GATE_FREE_LIBS)
 	@rm -rf $(TIMING_MODEL_DIR)/tests/no_view
 	@mkdir -p $(TIMING_MODEL_DIR)/tests/no_view
 	@if $(call model_command,SS,$(TIMING_MODEL_DIR)/tests/no_view,MODEL_BLOCK=pos_slice_missing); then \
@@ -214,7 +219,7 @@ define flat_case
 	@echo "$(1): failed as expected: $$(grep -h '^FLAT FAIL' $(FLAT_TEST_DIR)/$(1)/flat.log | tail -1)"
 endef
 
-test-flat-timing: $(FLAT_TOP_DEPENDS)
+test-flat-timing: $(FLAT_TOP_DEPENDS) $(GATE_FREE_LIBS)
 	$(call flat_case,missing_file,FLAT FAIL: missing file,FLAT_BLOCK_NETLIST=tests/cases/flat_absent.v)
 	$(call flat_case,no_link,FLAT FAIL: the netlists do not link,FLAT_BLOCK_NETLIST=tests/cases/flat_other_block.v)
 	$(call flat_case,no_liberty,FLAT FAIL: the netlists do not link: 16 instances of fakeram_32x46,FLAT_LIBERTY="$(filter-out %/fakeram_32x46.lib,$(call flat_liberty,SS))")

@@ -63,16 +63,35 @@ set clocks [lsort -unique [lmap reference [dict values $references] { lindex $re
 # in a session of its own, and the view picks that corner's pin. A pin
 # shared by all corners moved port slacks of the slice by up to 11 ps at SS
 # (run r19), through its own early and late spread and pessimism removal.
+#
+# The session is OpenROAD's, as sign-off's timer is, on the routed DEF and
+# the sign-off extraction. The place-and-route tool's timer, on the same
+# netlist and parasitics, put the top's mean core_clk arrival at FF 0.08 ps
+# off sign-off's and picked another register, whose early arrival is 2.2 ps
+# sooner; the flat timing of the view then read the ports' hold 2.3 ps worse
+# than sign-off did (run r33).
 if { [info exists ::env(SDC_VIEW_CORNER)] } {
   set corner $::env(SDC_VIEW_CORNER)
   if { $corner ni $corners } {
     refuse 944 "corner $corner is none of $corners"
   }
+  # A file of the same name in SDC_VIEW_LIB_DIR stands in for the kit's:
+  # there the clock gates carry no condition on their falling arc, as
+  # sign-off reads them.
+  set replaced 0
   foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    if { [info exists ::env(SDC_VIEW_LIB_DIR)]
+         && [file readable $::env(SDC_VIEW_LIB_DIR)/[file tail $lib]] } {
+      set lib $::env(SDC_VIEW_LIB_DIR)/[file tail $lib]
+      incr replaced
+    }
     read_liberty $lib
   }
+  if { [info exists ::env(SDC_VIEW_LIB_DIR)] && $replaced == 0 } {
+    refuse 954 "no Liberty file of the $corner corner has a copy in $::env(SDC_VIEW_LIB_DIR)"
+  }
 
-  set layout     $::env(RESULTS_DIR)/6_final.odb
+  set layout     $::env(RESULTS_DIR)/6_final.def
   set parasitics $::env(RESULTS_DIR)/6_final.spef
   if { [info exists ::env(SDC_VIEW_LAYOUT)] } {
     set layout $::env(SDC_VIEW_LAYOUT)
@@ -85,7 +104,13 @@ if { [info exists ::env(SDC_VIEW_CORNER)] } {
       refuse 945 "$file is missing"
     }
   }
-  read_db $layout
+  if { [file extension $layout] ne ".def" } {
+    refuse 953 "$layout is no DEF"
+  }
+  foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+    read_lef $lef
+  }
+  read_def $layout
   source $::env(PLATFORM_DIR)/setRC.tcl
   read_spef $parasitics
 
@@ -156,8 +181,11 @@ if { [info exists ::env(SDC_VIEW_CORNER)] } {
       refuse 949 "$clock reaches $name with no clock tree buffer on the way"
     }
 
-    # The pin's rising arrival, midway between early and late
-    with_output_to_variable text { report_arrival -digits 6 $pin }
+    # The pin's rising arrival, midway between early and late. OpenROAD's
+    # with_output_to_variable catches none of report_arrival's lines.
+    sta::redirect_string_begin
+    report_arrival -digits 6 $pin
+    set text [sta::redirect_string_end]
     if { ![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late]
          || ![string is double -strict $early] || ![string is double -strict $late] } {
       refuse 950 "no rising arrival of $clock at $name at $corner"
