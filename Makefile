@@ -131,11 +131,22 @@ kit: build/kit/cells.tsv
 
 # Run-time copies of the kit's sequential Liberty whose clock gates time
 # their falling output unconditionally, as sign-off reads them
+# Each file must hold the condition on exactly its ten clock gates.
+GATE_FREE_AWK = awk '/when : "\(ENA\) \+ \(!ENA \* SE\)";/ && last ~ /timing_type : combinational_fall;/ { n++; last = $$0; next } \
+  { print; last = $$0 } END { if (n != 10) { print FILENAME ": " n " clock-gate conditions, not 10" > "/dev/stderr"; exit 1 } }'
+
 $(GATE_FREE_LIB_DIR)/%.lib: $(KIT_LIB_DIR)/%.lib
 	@mkdir -p $(@D)
-	awk '/when : "\(ENA\) \+ \(!ENA \* SE\)";/ && last ~ /timing_type : combinational_fall;/ { n++; last = $$0; next } \
-	  { print; last = $$0 } END { if (n != 10) { print FILENAME ": " n " clock-gate conditions, not 10" > "/dev/stderr"; exit 1 } }' \
-	  $< > $@.new && mv $@.new $@
+	$(GATE_FREE_AWK) $< > $@.new && mv $@.new $@
+
+# A file with one clock gate must stop the copy.
+test-gate-free-lib:
+	@mkdir -p build/tests
+	! $(GATE_FREE_AWK) tests/cases/gate_free_one_gate.lib > /dev/null 2> build/tests/gate_free_one_gate.log
+	grep -q ': 1 clock-gate conditions, not 10' build/tests/gate_free_one_gate.log
+	@echo "gate-free Liberty case: failed as expected"
+
+.PHONY: test-gate-free-lib
 
 # Each bad case must fail, and on the expected count.
 test-cell-report: build/kit/cells.tsv
@@ -441,7 +452,7 @@ signoff-scripts: scan-shift four-state flat-timing model-compare cells check-rou
 
 # The placed slice is proved against the RTL, and each level's constraints
 # are held to its limits on the placed layout or the netlist.
-ci: validate test-cell-report test-spare-report signoff-bench synth place-pos_slice check-pos_slice \
+ci: validate test-cell-report test-spare-report test-gate-free-lib signoff-bench synth place-pos_slice check-pos_slice \
     equiv-placed sdc-check cells
 
 all: kit synth cells
