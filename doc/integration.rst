@@ -78,7 +78,10 @@ its own registers.
 The SDC views (``views/LEVEL/LEVEL.MODE.sdc``) read no file outside
 themselves. Each port delay counts from the block's clock at one named
 register clock pin, the register nearest the mean clock arrival at the
-block's registers in the routed block, found for each corner on its own. A
+block's registers in the routed block, found for each corner on its own. It
+is the pin that the block's sign-off picks: each corner is resolved with
+sign-off's extraction and with the clock gates timed in both modes, as
+sign-off times them (run r33). A
 budget is therefore the time outside the block measured from the mean
 arrival at the block's registers, for example 500 ps on the ingress ports.
 The view picks the corner's pin and SRAM derates from ``CORNER_ROLE``
