@@ -70,6 +70,8 @@ r32  release runs of 1.2         sign-off   +93.9 /     0    +7.1 /     0       
                                             +119.2           +7.1                 0    114,315
 r33  SDC views as sign-off's     flat       +104.2      0    +7.05      --        --   16,460 /
                                  timing                                                114,315
+r34  release 1.2, make signoff   sign-off   +93.9 /     0    +7.1 /     0         0 /  16,460 /
+                                            +119.2           +7.1                 0    114,315
 ===  ==========================  =========  ==========  ===  =========  ========  ===  ================
 
 Where two figures stand in one cell, the first is ``pos_slice`` and the
@@ -129,3 +131,4 @@ figures that later runs are compared with.
 * r31: spare flops on the clock tree and the scan chains (r31_spare_flops_on_tree.rst)
 * r32: record and release runs of 1.2 with its spare flops on the tree (r32_release.rst)
 * r33: SDC views resolved as sign-off resolves them, and flat hold (r33_sdc_view_reference.rst)
+* r34: release runs of 1.2 and make signoff from a clean checkout (r34_release.rst)
