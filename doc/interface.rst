@@ -378,7 +378,8 @@ lower half. ``m_axi_rready`` and ``m_axi_bready`` are high in every cycle
 outside reset, so the memory controller is never stalled by the block.
 
 A ``bresp`` other than OKAY is reported in the ERROR register. An ``rresp``
-other than OKAY is passed to the ingress R beat of that half (section 3.2).
+other than OKAY is passed to the ingress R beat of that half (section 3.2),
+and is also counted in READ_ERROR_COUNT (section 5.4).
 
 5 Ordering
 ==========
@@ -520,6 +521,12 @@ second failing B arrives before the first failing write has been counted,
 which of the two ERROR_ADDR names is free. Once ERROR_COUNT is not 0,
 ERROR_ADDR stays fixed until ERROR bit 0 is cleared.
 
+A memory read error is an R beat on ``m_axi_`` whose ``rresp`` is SLVERR or
+DECERR. Each such beat is counted in READ_ERROR_COUNT, and sets ERROR bit 2,
+within three ``core_clk`` cycles of its handshake. Both beats of a read count when both fail.
+The beat still goes to its ingress R beat as in section 3.2, and the read's
+line is retired as after an OKAY.
+
 6 Register map
 ==============
 
@@ -549,22 +556,25 @@ The registers are listed below. Status, counters and error registers belong
 to the core domain and read 0 after a core reset. CONTROL belongs to the Lite
 domain.
 
-=======  =============  ======  ==========  ======================================
-Offset   Name           Access  Reset       Content
-=======  =============  ======  ==========  ======================================
-0x000    ID             RO      0x48504F53  Block identifier
-0x004    CONTROL        RW      0x00000001  Counter enable and clear
-0x008    BARRIER        WO      0x00000000  Any write closes the current epoch
-0x00C    STATUS         RO      0x00000000  Barrier and reset state
-0x010    ERROR          RW1C    0x00000000  Sticky error flags
-0x014    ERROR_ADDR_LO  RO      0x00000000  First failing write, byte address [31:0]
-0x018    ERROR_ADDR_HI  RO      0x00000000  First failing write, byte address [39:32]
-0x01C    ERROR_COUNT    RO      0x00000000  Failed memory writes
-0x020    READS          RO      0x00000000  Reads forwarded to the slices
-0x024    WRITES         RO      0x00000000  Writes forwarded to the slices
-0x028    HITS           RO      0x00000000  Requests that found their line in a slice
-0x02C    PARKS          RO      0x00000000  Requests placed in a park queue
-=======  =============  ======  ==========  ======================================
+=======  ================  ======  ==========  =========================================
+Offset   Name              Access  Reset       Content
+=======  ================  ======  ==========  =========================================
+0x000    ID                RO      0x48504F53  Block identifier
+0x004    CONTROL           RW      0x00000001  Counter enable and clear
+0x008    BARRIER           WO      0x00000000  Any write closes the current epoch
+0x00C    STATUS            RO      0x00000000  Barrier and reset state
+0x010    ERROR             RW1C    0x00000000  Sticky error flags
+0x014    ERROR_ADDR_LO     RO      0x00000000  First failing write, byte address [31:0]
+0x018    ERROR_ADDR_HI     RO      0x00000000  First failing write, byte address [39:32]
+0x01C    ERROR_COUNT       RO      0x00000000  Failed memory writes
+0x020    READS             RO      0x00000000  Reads forwarded to the slices
+0x024    WRITES            RO      0x00000000  Writes forwarded to the slices
+0x028    HITS              RO      0x00000000  Requests that found their line in a slice
+0x02C    PARKS             RO      0x00000000  Requests placed in a park queue
+0x030    READ_ERROR_COUNT  RO      0x00000000  Failed memory read beats
+=======  ================  ======  ==========  =========================================
+
+Offsets from 0x034 up lie outside the map.
 
 6.3 Register fields
 -------------------
@@ -610,6 +620,12 @@ ignore writes.
      - An ingress burst was answered with SLVERR. Writing 1 with ``wstrb[0]``
        set clears it. Section 6.4 gives the outcome when a clear meets a new
        illegal burst.
+   * - ERROR
+     - 2
+     - Memory read error seen. Writing 1 with ``wstrb[0]`` set clears it
+       together with READ_ERROR_COUNT. The bit is 1 exactly while
+       READ_ERROR_COUNT is not 0. Section 6.4 gives the outcome when a clear
+       meets a new read error.
    * - ERROR_ADDR_LO
      - 31:0
      - Byte address [31:0] of the first failing write since ERROR bit 0 was
@@ -622,6 +638,10 @@ ignore writes.
    * - ERROR_COUNT
      - 15:0
      - Failed memory writes, saturating at 0xFFFF.
+   * - READ_ERROR_COUNT
+     - 15:0
+     - Memory read errors (section 5.4), saturating at 0xFFFF. CONTROL does
+       not gate the count.
    * - READS, WRITES
      - 31:0
      - Legal reads or writes forwarded to a slice. The count wraps.
@@ -668,6 +688,11 @@ the block. The table below gives the outcome in each case.
        is kept. One whose B comes earlier is either cleared with the others
        or kept, and which of the two is free. ERROR bit 0, ERROR_COUNT and
        ERROR_ADDR always agree with one of the two outcomes.
+   * - An ERROR write that clears bit 2, and memory read errors
+     - A failing R beat whose handshake on ``m_axi_`` follows the B of the
+       ERROR write is kept. One whose handshake comes before the ERROR
+       write's handshake is cleared. For the beats in between the outcome is
+       free. ERROR bit 2 and READ_ERROR_COUNT always agree.
    * - An ERROR write that clears bit 1, and illegal bursts
      - An illegal burst sets bit 1 between its ingress handshake and its
        response. A burst whose response came before the handshake of the
@@ -745,7 +770,7 @@ cycle. An access accepted before that is completed as follows:
 The Lite port reopens once the core has left reset and the table clear has
 finished, no later than 28 ``lite_clk`` cycles after ``core_rst_n`` rises.
 CONTROL keeps its value. The epoch queue is empty, and counters, ERROR,
-ERROR_ADDR and ERROR_COUNT read 0. The pass-through is not affected.
+ERROR_ADDR, ERROR_COUNT and READ_ERROR_COUNT read 0. The pass-through is not affected.
 
 7.3 Lite reset alone
 --------------------

@@ -836,22 +836,27 @@ module hawkshead_pos
   logic              cmd_req;
   logic              cmd_barrier;
   logic              cmd_clear_counters;
-  logic [1:0]        cmd_clear_error;
+  logic [2:0]        cmd_clear_error;
   logic              cmd_ack;
   logic              counters_enable;
   logic [31:0]       count_reads;
   logic [31:0]       count_writes;
   logic [31:0]       count_hits;
   logic [31:0]       count_parks;
-  logic [1:0]        error_flags;
+  logic [2:0]        error_status;
   logic [LINE_W-1:0] error_line;
   logic [15:0]       error_count;
+  logic [15:0]       read_error_count;
   logic [SLICES-1:0] read_event;
   logic [SLICES-1:0] write_event;
+  logic              read_error_event;
 
   // requests forwarded to the slices
   assign read_event  = req_valid & req_ready & ~req_write;
   assign write_event = req_valid & req_ready & req_write;
+
+  // R beats from the memory controller with SLVERR or DECERR
+  assign read_error_event = rdata_valid && rdata_resp[1];
 
   lite_regs u_lite_regs (
     .clk                (core_clk),
@@ -871,13 +876,15 @@ module hawkshead_pos
     .wr_error_event     (stat_wr_error),
     .wr_error_line      (stat_wr_error_line),
     .slverr_event       (slverr_event),
+    .read_error_event   (read_error_event),
     .reads              (count_reads),
     .writes             (count_writes),
     .hits               (count_hits),
     .parks              (count_parks),
-    .error_flags        (error_flags),
+    .error_status       (error_status),
     .error_line         (error_line),
-    .error_count        (error_count)
+    .error_count        (error_count),
+    .read_error_count   (read_error_count)
   );
 
   lite_slave u_lite_slave (
@@ -910,9 +917,10 @@ module hawkshead_pos
     .core_busy          (!core_open),
     .barrier_open       (barrier_open),
     .open_epochs        (open_epochs),
-    .error_flags        (error_flags),
+    .error_status       (error_status),
     .error_line         (error_line),
     .error_count        (error_count),
+    .read_error_count   (read_error_count),
     .reads              (count_reads),
     .writes             (count_writes),
     .hits               (count_hits),

@@ -12,7 +12,7 @@ module lite_regs
   input  logic                  cmd_req,
   input  logic                  cmd_barrier,
   input  logic                  cmd_clear_counters,
-  input  logic [1:0]            cmd_clear_error,
+  input  logic [2:0]            cmd_clear_error,
   output logic                  cmd_ack,
   input  logic                  counters_enable,
 
@@ -28,15 +28,17 @@ module lite_regs
   input  logic [SLICES-1:0]     wr_error_event,
   input  logic [LINE_W-1:0]     wr_error_line [SLICES],
   input  logic [1:0]            slverr_event,
+  input  logic                  read_error_event,
 
   // register values
   output logic [31:0]           reads,
   output logic [31:0]           writes,
   output logic [31:0]           hits,
   output logic [31:0]           parks,
-  output logic [1:0]            error_flags,
+  output logic [2:0]            error_status,
   output logic [LINE_W-1:0]     error_line,
-  output logic [15:0]           error_count
+  output logic [15:0]           error_count,
+  output logic [15:0]           read_error_count
 );
 
   // ==========================================================================
@@ -45,13 +47,13 @@ module lite_regs
 
   logic cmd_fire;
   logic clear_counters;
-  logic [1:0] clear_error;
+  logic [2:0] clear_error;
 
   // a barrier waits while the epoch queue is full
   assign cmd_fire       = cmd_req && !cmd_ack && (!cmd_barrier || barrier_room);
   assign barrier        = cmd_fire && cmd_barrier;
   assign clear_counters = cmd_fire && cmd_clear_counters;
-  assign clear_error    = cmd_fire ? cmd_clear_error : 2'b00;
+  assign clear_error    = cmd_fire ? cmd_clear_error : 3'b000;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -160,6 +162,7 @@ module lite_regs
   // Error status
   // ==========================================================================
 
+  logic [1:0]        error_flags;
   logic              write_error_seen;
   logic [LINE_W-1:0] first_line;
   logic [LINE_W-1:0] first_line_q;
@@ -205,5 +208,31 @@ module lite_regs
       error_line <= first_line_q;
     end
   end
+
+  // ==========================================================================
+  // Read errors
+  // ==========================================================================
+
+  logic read_error_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_error_q <= 1'b0;
+    end else begin
+      read_error_q <= read_error_event;
+    end
+  end
+
+  // A beat that meets the clear is dropped with the count, so the flag,
+  // which is the count's own OR, always agrees with it.
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear_error[2]) begin
+      read_error_count <= '0;
+    end else if (read_error_q && (read_error_count != 16'hFFFF)) begin
+      read_error_count <= read_error_count + 16'd1;
+    end
+  end
+
+  assign error_status = {(read_error_count != '0), error_flags};
 
 endmodule

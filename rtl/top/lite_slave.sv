@@ -32,7 +32,7 @@ module lite_slave
   output logic                    cmd_req,
   output logic                    cmd_barrier,
   output logic                    cmd_clear_counters,
-  output logic [1:0]              cmd_clear_error,
+  output logic [2:0]              cmd_clear_error,
   input  logic                    cmd_ack,
   output logic                    counters_enable,
 
@@ -40,9 +40,10 @@ module lite_slave
   input  logic                    core_busy,
   input  logic                    barrier_open,
   input  logic [2:0]              open_epochs,
-  input  logic [1:0]              error_flags,
+  input  logic [2:0]              error_status,
   input  logic [LINE_W-1:0]       error_line,
   input  logic [15:0]             error_count,
+  input  logic [15:0]             read_error_count,
   input  logic [31:0]             reads,
   input  logic [31:0]             writes,
   input  logic [31:0]             hits,
@@ -65,6 +66,7 @@ module lite_slave
   localparam logic [9:0]  REG_WRITES        = 10'h009;
   localparam logic [9:0]  REG_HITS          = 10'h00A;
   localparam logic [9:0]  REG_PARKS         = 10'h00B;
+  localparam logic [9:0]  REG_READ_ERRORS   = 10'h00C;
   localparam logic [31:0] ID_VALUE          = 32'h4850_4F53;
 
   // ==========================================================================
@@ -74,7 +76,7 @@ module lite_slave
   logic                   aw_held_q;
   logic [9:0]             aw_word_q;
   logic                   w_held_q;
-  logic [1:0]             w_bits_q;
+  logic [2:0]             w_bits_q;
   logic                   w_byte0_q;
   logic                   wait_ack_q;
   logic                   bvalid_q;
@@ -82,7 +84,7 @@ module lite_slave
   logic                   write_go;
   logic                   write_known;
   logic                   write_command;
-  logic [1:0]             error_mask;
+  logic [2:0]             error_mask;
   logic                   clear_request;
 
   // the port closes at a Lite edge while the core is in reset
@@ -92,16 +94,16 @@ module lite_slave
   assign write_go = aw_held_q && w_held_q && !bvalid_q && !wait_ack_q && !cmd_ack;
 
   // write decode, byte 0 holds every writable bit
-  assign error_mask    = w_byte0_q ? w_bits_q : 2'b00;
+  assign error_mask    = w_byte0_q ? w_bits_q : 3'b000;
   assign clear_request = w_byte0_q && w_bits_q[1];
 
   always_comb begin
-    write_known   = (aw_word_q <= REG_PARKS);
+    write_known   = (aw_word_q <= REG_READ_ERRORS);
     write_command = 1'b0;
     case (aw_word_q)
       REG_CONTROL: write_command = clear_request;
       REG_BARRIER: write_command = 1'b1;
-      REG_ERROR:   write_command = (error_mask != 2'b00);
+      REG_ERROR:   write_command = (error_mask != 3'b000);
       default:     write_command = 1'b0;
     endcase
   end
@@ -129,7 +131,7 @@ module lite_slave
       aw_word_q <= axil_awaddr[LITE_ADDR_W-1:2];
     end
     if (axil_wvalid && axil_wready) begin
-      w_bits_q  <= axil_wdata[1:0];
+      w_bits_q  <= axil_wdata[2:0];
       w_byte0_q <= axil_wstrb[0];
     end
   end
@@ -161,7 +163,7 @@ module lite_slave
     if (write_go && write_command) begin
       cmd_barrier        <= (aw_word_q == REG_BARRIER);
       cmd_clear_counters <= (aw_word_q == REG_CONTROL);
-      cmd_clear_error    <= (aw_word_q == REG_ERROR) ? error_mask : 2'b00;
+      cmd_clear_error    <= (aw_word_q == REG_ERROR) ? error_mask : 3'b000;
     end
   end
 
@@ -210,7 +212,7 @@ module lite_slave
       REG_CONTROL:       read_value = {31'd0, counters_enable};
       REG_BARRIER:       read_value = '0;
       REG_STATUS:        read_value = {23'd0, core_busy, 4'd0, open_epochs, barrier_open};
-      REG_ERROR:         read_value = {30'd0, error_flags};
+      REG_ERROR:         read_value = {30'd0, error_status[1:0]};
       REG_ERROR_ADDR_LO: read_value = {error_line[25:0], 6'd0};
       REG_ERROR_ADDR_HI: read_value = {24'd0, error_line[LINE_W-1:26]};
       REG_ERROR_COUNT:   read_value = {16'd0, error_count};
@@ -223,6 +225,16 @@ module lite_slave
         read_known = 1'b0;
       end
     endcase
+
+    // Fields added after the base layers are decoded apart from the map
+    // above, so that the change could be built from spare cells.
+    if (ar_word_q == REG_ERROR) begin
+      read_value[2] = error_status[2];
+    end
+    if (ar_word_q == REG_READ_ERRORS) begin
+      read_value = {16'd0, read_error_count};
+      read_known = 1'b1;
+    end
   end
 
   always_ff @(posedge clk) begin
