@@ -49,8 +49,15 @@ read_sdc -read_dir $sdc_dir $::env(SYNTH_SDC)
 # Build
 # ----------------------------------------------------------------------------
 
-synthesize -stages $out_dir/stages
+# A change of function is built like the run whose choices it names, so
+# that the logic it leaves alone keeps its nets for a metal-only change.
+if {[info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne ""} {
+  synthesize -stages $out_dir/stages -like $::env(SYNTH_LIKE)
+} else {
+  synthesize -stages $out_dir/stages
+}
 write_netlist -flat $out_dir/$top.v
+report_choices > $out_dir/choices.txt
 write_register_record -flat $out_dir/registers.tsv
 
 # ----------------------------------------------------------------------------

@@ -17,13 +17,14 @@ SDC_HELPER_DIR ?= /opt/signoff
 # Synthesis
 # ----------------------------------------------------------------------------
 
-# $(call run_synth,LEVEL,RTL FILES,SDC,BLACK BOXES,LIBERTY,LEF)
+# $(call run_synth,LEVEL,RTL FILES,SDC,BLACK BOXES,LIBERTY,LEF[,OUTPUT FOLDER[,CHOICES OF AN EARLIER RUN]])
+synth_out = $(or $(1),build/$(2)/synth)
 define run_synth
-	@echo "synthesis of $(1) into build/$(1)/synth"
-	@rm -rf build/$(1)/synth/stages
-	@mkdir -p build/$(1)/synth
+	@echo "synthesis of $(1) into $(call synth_out,$(7),$(1))"
+	@rm -rf $(call synth_out,$(7),$(1))/stages
+	@mkdir -p $(call synth_out,$(7),$(1))
 	@SYNTH_TOP=$(1) \
-	SYNTH_OUT=build/$(1)/synth \
+	SYNTH_OUT=$(call synth_out,$(7),$(1)) \
 	SYNTH_FILES="$(2)" \
 	SYNTH_SDC=$(3) \
 	SYNTH_SDC_DIR=$(SDC_HELPER_DIR) \
@@ -33,9 +34,10 @@ define run_synth
 	SYNTH_LEFS="$(6)" \
 	SYNTH_DONT_USE=build/kit/dont_use.txt \
 	SYNTH_THREADS=$(SYNTH_THREADS) \
-	$(SYNTH) tools/synth.tcl > build/$(1)/synth/synth.log 2>&1 \
-	  || { tail -30 build/$(1)/synth/synth.log; exit 1; }
-	@grep -E '^(Note|Warning|Error): \[(FLOW-040|FLOW-046|FLOW-042)\]' build/$(1)/synth/synth.log || true
+	SYNTH_LIKE=$(strip $(8)) \
+	$(SYNTH) tools/synth.tcl > $(call synth_out,$(7),$(1))/synth.log 2>&1 \
+	  || { tail -30 $(call synth_out,$(7),$(1))/synth.log; exit 1; }
+	@grep -E '^(Note|Warning|Error): \[(FLOW-040|FLOW-046|FLOW-042)\]' $(call synth_out,$(7),$(1))/synth.log || true
 endef
 
 # ----------------------------------------------------------------------------
@@ -58,3 +60,11 @@ define run_equiv
 	SYNTH=$(SYNTH) EQUIV=$(EQUIV) \
 	bash tools/equiv.sh
 endef
+
+# ----------------------------------------------------------------------------
+# Patch mapping for a metal-only change
+# ----------------------------------------------------------------------------
+
+# The ECO generator fills in {input}, {output}, {masters} and {sdc}.
+ECO_MAP_COMMAND = ECO_MAP_INPUT={input} ECO_MAP_OUTPUT={output} ECO_MAP_MASTERS='{masters}' \
+  ECO_MAP_SDC={sdc} ECO_MAP_LIBS='$(call vt_libraries,RVT)' $(SYNTH) tools/eco_map.tcl
