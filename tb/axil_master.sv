@@ -51,6 +51,8 @@ module axil_master
       model.barrier_answered(op.resp, $realtime);
     if (op.addr == REG_ERROR && op.resp == RESP_OKAY && op.wstrb[0])
       model.clear_errors(op.wdata[0], op.wdata[1]);
+    if (op.addr == REG_ERROR && op.resp == RESP_OKAY && op.wstrb[0] && op.wdata[2])
+      model.read_errors_cleared(op.accept_time, op.done_time);
     if (op.addr == REG_CONTROL && op.resp == RESP_OKAY && op.wstrb[0]) begin
       model.count_enable = op.wdata[0];
       if (op.wdata[1]) begin
@@ -72,6 +74,9 @@ module axil_master
       bready  <= 1'b0;
       rready  <= 1'b0;
       if (current != null) begin
+        if (current.write && current.accepted && current.addr == REG_ERROR &&
+            current.wstrb[0] && current.wdata[2])
+          model.read_clear_lost();
         current.aborted = 1'b1;
         current.done    = 1'b1;
         current.done_time  = $realtime;
@@ -121,6 +126,7 @@ module axil_master
           current.rdata  = rdata;
           current.done   = 1'b1;
           current.done_time = $realtime;
+          model.lite_read_answered(current);
           rready  <= 1'b0;
           current = null;
         end else if (current.accepted) begin

@@ -26,19 +26,24 @@ package hawkshead_tb_pkg;
   localparam logic [1:0] RESP_DECERR = 2'b11;
 
   // Lite register map
-  localparam logic [11:0] REG_ID            = 12'h000;
-  localparam logic [11:0] REG_CONTROL       = 12'h004;
-  localparam logic [11:0] REG_BARRIER       = 12'h008;
-  localparam logic [11:0] REG_STATUS        = 12'h00C;
-  localparam logic [11:0] REG_ERROR         = 12'h010;
-  localparam logic [11:0] REG_ERROR_ADDR_LO = 12'h014;
-  localparam logic [11:0] REG_ERROR_ADDR_HI = 12'h018;
-  localparam logic [11:0] REG_ERROR_COUNT   = 12'h01C;
-  localparam logic [11:0] REG_READS         = 12'h020;
-  localparam logic [11:0] REG_WRITES        = 12'h024;
-  localparam logic [11:0] REG_HITS          = 12'h028;
-  localparam logic [11:0] REG_PARKS         = 12'h02C;
-  localparam logic [31:0] ID_VALUE          = 32'h4850_4F53;
+  localparam logic [11:0] REG_ID               = 12'h000;
+  localparam logic [11:0] REG_CONTROL          = 12'h004;
+  localparam logic [11:0] REG_BARRIER          = 12'h008;
+  localparam logic [11:0] REG_STATUS           = 12'h00C;
+  localparam logic [11:0] REG_ERROR            = 12'h010;
+  localparam logic [11:0] REG_ERROR_ADDR_LO    = 12'h014;
+  localparam logic [11:0] REG_ERROR_ADDR_HI    = 12'h018;
+  localparam logic [11:0] REG_ERROR_COUNT      = 12'h01C;
+  localparam logic [11:0] REG_READS            = 12'h020;
+  localparam logic [11:0] REG_WRITES           = 12'h024;
+  localparam logic [11:0] REG_HITS             = 12'h028;
+  localparam logic [11:0] REG_PARKS            = 12'h02C;
+  localparam logic [11:0] REG_READ_ERROR_COUNT = 12'h030;
+  localparam logic [31:0] ID_VALUE             = 32'h4850_4F53;
+
+  // error counters
+  localparam int READ_ERROR_LAG = 3;
+  localparam int COUNT_MAX      = 65535;
 
   // memory latency and reset lengths
   localparam int MEM_LATENCY    = 20;
@@ -161,7 +166,10 @@ package hawkshead_tb_pkg;
   bit         hold_r;
   bit         hold_b;
   logic [1:0] next_bresp [$];
+  // An entry of next_rresp answers both beats of the next read. An entry of
+  // next_rresp_beats answers each beat, the upper half's in bits [3:2].
   logic [1:0] next_rresp [$];
+  logic [3:0] next_rresp_beats [$];
   int         rresp_error_pct;
   int         bresp_error_pct;
 

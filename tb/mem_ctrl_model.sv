@@ -44,7 +44,7 @@ module mem_ctrl_model
   // reads waiting to return
   logic [MEM_ID_W-1:0]   read_id   [$];
   logic [2*DATA_W-1:0]   read_data [$];
-  logic [1:0]            read_resp [$];
+  logic [3:0]            read_resp [$];
   longint unsigned       read_due  [$];
   int                    read_sent [$];
 
@@ -66,6 +66,10 @@ module mem_ctrl_model
   longint unsigned       ar_count;
   longint unsigned       aw_count;
 
+  // failing R beats sent, by response
+  longint unsigned       slverr_sent;
+  longint unsigned       decerr_sent;
+
   bit                    reset_seen;
   longint unsigned       since_release;
 
@@ -75,10 +79,19 @@ module mem_ctrl_model
     return RESP_OKAY;
   endfunction
 
-  function automatic logic [1:0] draw_rresp();
-    if (next_rresp.size() > 0)
-      return next_rresp.pop_front();
-    return random_resp(rresp_error_pct);
+  // both beats of a read, the upper half in bits [3:2]
+  function automatic logic [3:0] draw_rresp();
+    logic [1:0] lower;
+    logic [1:0] upper;
+    if (next_rresp_beats.size() > 0)
+      return next_rresp_beats.pop_front();
+    if (next_rresp.size() > 0) begin
+      lower = next_rresp.pop_front();
+      return {lower, lower};
+    end
+    lower = random_resp(rresp_error_pct);
+    upper = random_resp(rresp_error_pct);
+    return {upper, lower};
   endfunction
 
   function automatic logic [1:0] draw_bresp();
@@ -211,7 +224,9 @@ module mem_ctrl_model
       read_index = -1;
     end else if (!(rvalid && rready !== 1'b1)) begin
       if (rvalid) begin
-        model.memory_r(rid, rdata, rresp, rlast, read_sent[read_index]);
+        model.memory_r(rid, rdata, rresp, rlast, read_sent[read_index], $realtime);
+        slverr_sent += (rresp == RESP_SLVERR);
+        decerr_sent += (rresp == RESP_DECERR);
         read_sent[read_index]++;
         if (read_sent[read_index] == 2) begin
           read_lines++;
@@ -227,7 +242,7 @@ module mem_ctrl_model
         rvalid <= 1'b1;
         rid    <= read_id[read_index];
         rdata  <= read_data[read_index][DATA_W*read_sent[read_index] +: DATA_W];
-        rresp  <= read_resp[read_index];
+        rresp  <= read_resp[read_index][2*read_sent[read_index] +: 2];
         rlast  <= read_sent[read_index] == 1;
       end else begin
         rvalid <= 1'b0;
@@ -301,6 +316,8 @@ module mem_ctrl_model
     w_busy      = 0;
     ar_count    = 0;
     aw_count    = 0;
+    slverr_sent = 0;
+    decerr_sent = 0;
     rvalid      = 1'b0;
     bvalid      = 1'b0;
     rid         = '0;

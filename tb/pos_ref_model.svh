@@ -55,6 +55,14 @@ class pos_ref_model;
   logic [LINE_W-1:0]   error_lines [$];
   realtime             error_times [$];
 
+  // Failing R beats on the memory port since the last core reset, by
+  // handshake time, and the handshake and B of the last clear of ERROR
+  // bit 2. Beats between the two may or may not have been cleared.
+  realtime             read_error_times [$];
+  realtime             read_clear_accept;
+  realtime             read_clear_done;
+  realtime             core_reset_time;
+
   // throughput and occupancy
   int                  undispatched;
   longint unsigned     accepted_legal;
@@ -64,8 +72,11 @@ class pos_ref_model;
   bit                  trace;
 
   function new();
-    count_enable = 1'b1;
-    trace        = $test$plusargs("trace");
+    count_enable      = 1'b1;
+    read_clear_accept = -1.0;
+    read_clear_done   = -1.0;
+    core_reset_time   = -1.0;
+    trace             = $test$plusargs("trace");
     if (!$value$plusargs("error_limit=%d", print_limit))
       print_limit = 40;
   endfunction
@@ -253,13 +264,13 @@ class pos_ref_model;
       fail($sformatf("port %0d R beat of %s before it reached memory", port, req.describe()));
     end else begin
       half = req.half_of_beat(beat);
-      expected = req.memory_rresp;
+      expected = req.memory_rresp[half];
       if (!req.memory_returned)
         fail($sformatf("port %0d R beat of %s before memory returned it", port,
                        req.describe()));
       if (resp !== expected)
-        fail($sformatf("port %0d RRESP %0d, expected %0d for %s", port, resp, expected,
-                       req.describe()));
+        fail($sformatf("port %0d RRESP %0d on half %0d, expected %0d for %s", port, resp,
+                       half, expected, req.describe()));
       if (expected == RESP_OKAY && data !== req.snapshot[DATA_W*half +: DATA_W])
         fail($sformatf("port %0d R data of half %0d wrong for %s: %064h, expected %064h",
                        port, half, req.describe(), data,
@@ -321,7 +332,7 @@ class pos_ref_model;
     req.dispatch_cycle = cycle;
     req.memory_id     = id;
     req.snapshot   = line_value(line);
-    req.memory_rresp  = RESP_OKAY;
+    req.memory_rresp  = '{RESP_OKAY, RESP_OKAY};
     note($sformatf("memory AR %04h for %s", id, req.describe()));
     check_passed_write(req);
     at_memory[id] = req;
@@ -476,8 +487,10 @@ class pos_ref_model;
   endfunction
 
   function void memory_r(logic [MEM_ID_W-1:0] id, logic [DATA_W-1:0] data,
-                         logic [1:0] resp, bit last, int beat);
+                         logic [1:0] resp, bit last, int beat, realtime now);
     pos_request req;
+    if (resp != RESP_OKAY)
+      read_error_times.push_back(now);
     if (!at_memory.exists(id) || at_memory[id].write) begin
       fail($sformatf("memory R with ID %04h that no outstanding read has", id));
       return;
@@ -486,8 +499,9 @@ class pos_ref_model;
     if (data !== req.snapshot[DATA_W*beat +: DATA_W] && resp == RESP_OKAY)
       fail($sformatf("bench memory returned other data than predicted for line %09h",
                      req.line));
-    if (resp != RESP_OKAY)
-      req.memory_rresp = resp;
+    // the block takes the beat without rlast as the lower half
+    req.memory_rresp[last]     = resp;
+    req.memory_beat_time[last] = now;
     if (last) begin
       req.memory_returned = 1'b1;
       req.return_cycle    = cycle;
@@ -544,6 +558,86 @@ class pos_ref_model;
     end
     if (burst_error)
       burst_error_flag = 1'b0;
+  endfunction
+
+  // beats before the write's handshake are cleared, beats after its B kept
+  function void read_errors_cleared(realtime accepted, realtime answered);
+    realtime margin;
+    margin = 0.25 * core_period_ns;
+    read_clear_accept = accepted;
+    read_clear_done   = answered;
+    while (read_error_times.size() > 0 && read_error_times[0] < accepted - margin)
+      void'(read_error_times.pop_front());
+  endfunction
+
+  // A clear whose Lite write was accepted and then lost to a Lite reset may
+  // or may not take effect, so no beat since the last clear is certain.
+  function void read_clear_lost();
+    read_clear_done = 1.0e18;
+  endfunction
+
+  // failing beats up to a time, from the handshakes in time order
+  function int unsigned read_errors_upto(realtime limit);
+    int unsigned first;
+    int unsigned last;
+    first = 0;
+    last  = read_error_times.size();
+    while (first < last) begin
+      int unsigned middle;
+      middle = (first + last) / 2;
+      if (read_error_times[middle] <= limit)
+        first = middle + 1;
+      else
+        last = middle;
+    end
+    return first;
+  endfunction
+
+  // Lowest and highest READ_ERROR_COUNT that a read between these AR and R
+  // handshakes may return. A beat is certain once its count is due, and
+  // possible from its handshake on.
+  function void read_error_bounds(realtime from, realtime to, output int unsigned low,
+                                  output int unsigned high);
+    realtime     margin;
+    int unsigned due;
+    int unsigned kept_after;
+    margin     = 0.25 * core_period_ns;
+    due        = read_errors_upto(from + margin - READ_ERROR_LAG * core_period_ns);
+    kept_after = read_errors_upto(read_clear_done + margin);
+    low        = (due > kept_after) ? due - kept_after : 0;
+    high       = read_errors_upto(to + margin) - read_errors_upto(read_clear_accept - margin);
+    if (from <= core_reset_time) begin
+      low  = 0;
+      high = COUNT_MAX;
+    end
+    if (low > COUNT_MAX)
+      low = COUNT_MAX;
+    if (high > COUNT_MAX)
+      high = COUNT_MAX;
+  endfunction
+
+  // every answered read of ERROR or READ_ERROR_COUNT
+  function void lite_read_answered(lite_op op);
+    int unsigned low;
+    int unsigned high;
+    if (op.aborted || op.write)
+      return;
+    if (op.addr[11:2] != REG_ERROR[11:2] && op.addr[11:2] != REG_READ_ERROR_COUNT[11:2])
+      return;
+    read_error_bounds(op.accept_time, op.done_time, low, high);
+    if (op.resp !== RESP_OKAY) begin
+      fail($sformatf("Lite read of %03h answered %0d", op.addr, op.resp));
+    end else if (op.addr[11:2] == REG_ERROR[11:2]) begin
+      if ($isunknown(op.rdata[2]) || op.rdata[2] && high == 0 || !op.rdata[2] && low > 0)
+        fail($sformatf("ERROR bit 2 reads %0b, with READ_ERROR_COUNT %0d to %0d over the read",
+                       op.rdata[2], low, high));
+    end else begin
+      if (op.rdata[31:16] !== 16'h0)
+        fail($sformatf("READ_ERROR_COUNT reads %08h, bits 31:16 set", op.rdata));
+      if ($isunknown(op.rdata[15:0]) || op.rdata[15:0] < low || op.rdata[15:0] > high)
+        fail($sformatf("READ_ERROR_COUNT reads %0d, expected %0d to %0d", op.rdata[15:0], low,
+                       high));
+    end
   endfunction
 
   // ==========================================================================
@@ -617,6 +711,10 @@ class pos_ref_model;
     write_error_count = 0;
     error_lines.delete();
     error_times.delete();
+    read_error_times.delete();
+    read_clear_accept = -1.0;
+    read_clear_done   = -1.0;
+    core_reset_time   = now;
     accepted_legal    = 0;
     lines_completed   = 0;
     undispatched      = 0;

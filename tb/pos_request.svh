@@ -44,7 +44,8 @@ class pos_request;
   logic [MEM_ID_W-1:0]  memory_id;
   bit                   memory_returned;
   longint unsigned      return_cycle;
-  logic [1:0]           memory_rresp;
+  logic [1:0]           memory_rresp [2];
+  realtime              memory_beat_time [2];
   logic [2*DATA_W-1:0]  snapshot;
 
   function new(bit write, int port, logic [ID_W-1:0] id, logic [ADDR_W-1:0] addr,

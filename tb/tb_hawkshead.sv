@@ -574,12 +574,18 @@ module tb_hawkshead;
       model.fail($sformatf("Lite read of counter %03h answered %0d", addr, resp));
   endtask
 
-  // counters and error status against the prediction, on an idle block
+  // Counters and error status against the prediction, on an idle block.
+  // ERROR bit 2 and READ_ERROR_COUNT are judged by the Lite monitor, which
+  // knows the window of each read.
   task automatic check_status_registers();
+    logic [31:0] count;
+    logic [1:0]  count_resp;
     expect_reg(REG_READS, model.reads_forwarded, "READS");
     expect_reg(REG_WRITES, model.writes_forwarded, "WRITES");
-    expect_reg(REG_ERROR, {30'd0, model.burst_error_flag, model.write_error_flag}, "ERROR");
+    expect_reg(REG_ERROR, {30'd0, model.burst_error_flag, model.write_error_flag}, "ERROR",
+               ~32'h4);
     expect_reg(REG_ERROR_COUNT, model.write_error_count, "ERROR_COUNT");
+    lite_read(REG_READ_ERROR_COUNT, count, count_resp);
     if (model.error_lines.size() > 0) begin
       logic [31:0] low;
       logic [31:0] high;
@@ -616,6 +622,7 @@ module tb_hawkshead;
     hold_r = 1'b0;
     hold_b = 1'b0;
     next_rresp.delete();
+    next_rresp_beats.delete();
     next_bresp.delete();
   endtask
 
@@ -1156,6 +1163,266 @@ module tb_hawkshead;
     wait_idle();
     expect_all_before($sformatf("DR-17 with the %s full, barrier passed", full_part), older,
                       younger);
+  endtask
+
+  // ==========================================================================
+  // Memory read errors
+  // ==========================================================================
+
+  // rate of failing R beats given for the run, restored after each case
+  int rresp_error_setting;
+
+  // The Lite monitor also judges both reads against the model. The values
+  // written out here are known from the case itself.
+  task automatic expect_read_errors(int unsigned count, logic [31:0] error, string name);
+    wait_cycles(READ_ERROR_LAG + 1);
+    expect_reg(REG_READ_ERROR_COUNT, count, {"READ_ERROR_COUNT ", name});
+    expect_reg(REG_ERROR, error, {"ERROR ", name});
+  endtask
+
+  task automatic read_error_beats();
+    pos_request  reads [$];
+    int unsigned count;
+    bit          port_failed [2];
+    $display("case read error beats from cycle %0d", cycle);
+    expect_write_ok(REG_ERROR, 32'h7, "ERROR");
+    expect_read_errors(0, 32'h0, "after clearing");
+
+    // the lower beat of a whole-line read
+    next_rresp_beats.push_back({RESP_OKAY, RESP_SLVERR});
+    send(make_read(0, line_addr(random_line())));
+    wait_idle();
+    expect_read_errors(1, 32'h4, "after one failing beat");
+
+    // the upper beat of a line whose read asked for the lower half only
+    next_rresp_beats.push_back({RESP_DECERR, RESP_OKAY});
+    send(make_read(1, line_addr(random_line()), 0));
+    wait_idle();
+    expect_read_errors(2, 32'h4, "after a failing beat of the other half");
+
+    // both beats of one read, WRAP from the upper half
+    next_rresp_beats.push_back({RESP_SLVERR, RESP_DECERR});
+    send(make_read(1, line_addr(random_line(), 32), 1, 5, BURST_WRAP));
+    wait_idle();
+    expect_read_errors(4, 32'h4, "after both beats of a read");
+
+    // Reads of both ports together. The memory hands out the responses in
+    // its own AR order, so every entry has a failing beat.
+    count = 4;
+    for (int index = 0; index < 8; index++) begin
+      logic [3:0] beats;
+      beats = (index % 3 == 0) ? {RESP_OKAY, RESP_DECERR} :
+              (index % 3 == 1) ? {RESP_SLVERR, RESP_OKAY} : {RESP_DECERR, RESP_SLVERR};
+      count += (beats[1:0] != RESP_OKAY) + (beats[3:2] != RESP_OKAY);
+      next_rresp_beats.push_back(beats);
+      reads.push_back(make_read(index % 2, line_addr(random_line())));
+      send(reads[index]);
+    end
+    wait_idle();
+    port_failed = '{1'b0, 1'b0};
+    foreach (reads[index])
+      if (reads[index].memory_rresp[0] != RESP_OKAY || reads[index].memory_rresp[1] != RESP_OKAY)
+        port_failed[reads[index].port] = 1'b1;
+    if (!port_failed[0] || !port_failed[1])
+      model.fail("read error beats: the reads of one port met no failing beat");
+    expect_read_errors(count, 32'h4, "after reads of both ports");
+
+    // CONTROL does not gate the count
+    expect_write_ok(REG_CONTROL, 32'h0, "CONTROL");
+    next_rresp.push_back(RESP_DECERR);
+    send(make_read(0, line_addr(random_line())));
+    wait_idle();
+    expect_read_errors(count + 2, 32'h4, "with counting off");
+    expect_write_ok(REG_CONTROL, 32'h1, "CONTROL");
+    check_status_registers();
+  endtask
+
+  // a clear of one ERROR bit leaves the other two and their counts
+  task automatic error_bits_apart();
+    $display("case ERROR bits cleared apart from cycle %0d", cycle);
+    expect_write_ok(REG_ERROR, 32'h7, "ERROR");
+    next_bresp.push_back(RESP_SLVERR);
+    send(make_write(0, line_addr(random_line())));
+    send(make_read(1, line_addr(random_line()), 2));
+    next_rresp.push_back(RESP_SLVERR);
+    send(make_read(0, line_addr(random_line())));
+    wait_idle();
+    wait_cycles(10);
+    expect_read_errors(2, 32'h7, "with all three bits set");
+    expect_reg(REG_ERROR_COUNT, 32'd1, "ERROR_COUNT with all three bits set");
+
+    expect_write_ok(REG_ERROR, 32'h1, "ERROR");
+    expect_read_errors(2, 32'h6, "after clearing bit 0");
+    expect_reg(REG_ERROR_COUNT, 32'd0, "ERROR_COUNT after clearing bit 0");
+
+    next_bresp.push_back(RESP_DECERR);
+    send(make_write(1, line_addr(random_line())));
+    wait_idle();
+    wait_cycles(10);
+    expect_read_errors(2, 32'h7, "after a new write error");
+    expect_write_ok(REG_ERROR, 32'h4, "ERROR", 4'he);
+    expect_read_errors(2, 32'h7, "after a clear without wstrb[0]");
+    expect_write_ok(REG_ERROR, 32'h4, "ERROR", 4'h1);
+    expect_reg(REG_READ_ERROR_COUNT, 32'd0, "READ_ERROR_COUNT right after the clear's B");
+    expect_read_errors(0, 32'h3, "after clearing bit 2");
+    expect_reg(REG_ERROR_COUNT, 32'd1, "ERROR_COUNT after clearing bit 2");
+    check_status_registers();
+
+    next_rresp.push_back(RESP_DECERR);
+    send(make_read(1, line_addr(random_line())));
+    wait_idle();
+    expect_write_ok(REG_ERROR, 32'h2, "ERROR");
+    expect_read_errors(2, 32'h5, "after clearing bit 1");
+    expect_reg(REG_ERROR_COUNT, 32'd1, "ERROR_COUNT after clearing bit 1");
+    expect_write_ok(REG_ERROR, 32'h5, "ERROR");
+    expect_read_errors(0, 32'h0, "after clearing bits 0 and 2");
+    check_status_registers();
+  endtask
+
+  // READ_ERROR_COUNT is read-only, and the map ends behind it
+  task automatic read_error_register_access();
+    logic [31:0] value;
+    logic [1:0]  resp;
+    $display("case READ_ERROR_COUNT access from cycle %0d", cycle);
+    next_rresp_beats.push_back({RESP_OKAY, RESP_DECERR});
+    send(make_read(0, line_addr(random_line())));
+    wait_idle();
+    expect_read_errors(1, 32'h4, "before writes to it");
+    expect_reg(REG_READ_ERROR_COUNT | 12'h3, 32'd1, "READ_ERROR_COUNT at an unaligned address");
+    lite_write(REG_READ_ERROR_COUNT, 32'hffff_ffff, 4'hf, resp);
+    if (resp !== RESP_OKAY)
+      model.fail($sformatf("write of READ_ERROR_COUNT answered %0d", resp));
+    lite_write(REG_READ_ERROR_COUNT, 32'h0, 4'hf, resp);
+    if (resp !== RESP_OKAY)
+      model.fail($sformatf("write of READ_ERROR_COUNT answered %0d", resp));
+    expect_read_errors(1, 32'h4, "after writes to it");
+    lite_read(REG_READ_ERROR_COUNT + 12'h4, value, resp);
+    if (resp !== RESP_SLVERR || value !== 32'h0)
+      model.fail($sformatf("read of unmapped 034 gave %08h resp %0d", value, resp));
+    lite_write(REG_READ_ERROR_COUNT + 12'h4, 32'h0, 4'hf, resp);
+    if (resp !== RESP_SLVERR)
+      model.fail($sformatf("write of unmapped 034 answered %0d", resp));
+    expect_read_errors(1, 32'h4, "after a write to 034");
+  endtask
+
+  // A read whose two beats fail is held at the memory while an ERROR write
+  // clears bit 2. The beats are released from eight cycles before the write
+  // is queued to 24 cycles after, so that they land before the write's
+  // handshake, between its handshake and its B, and after its B.
+  task automatic read_error_clear_sweep();
+    int landed [3];
+    landed = '{0, 0, 0};
+    $display("case clear of bit 2 against failing beats from cycle %0d", cycle);
+    for (int offset = -8; offset <= 24; offset++) begin
+      pos_request held;
+      lite_op     clear;
+      logic [31:0] value;
+      logic [1:0]  resp;
+      wait_idle();
+      expect_write_ok(REG_ERROR, 32'h4, "ERROR");
+      hold_r = 1'b1;
+      next_rresp_beats.push_back({RESP_DECERR, RESP_SLVERR});
+      held = make_read(offset & 1, line_addr(random_line()));
+      send(held);
+      wait_until_dispatched(held);
+      wait_cycles(MEM_LATENCY + 2);
+      clear = new(1'b1, REG_ERROR, 32'h4, 4'h1);
+      @(posedge lite_clk);
+      if (offset < 0) begin
+        hold_r = 1'b0;
+        wait_cycles(-offset);
+        lite_pending.push_back(clear);
+      end else begin
+        lite_pending.push_back(clear);
+        wait_cycles(offset);
+        hold_r = 1'b0;
+      end
+      lite_wait(clear);
+      if (clear.resp !== RESP_OKAY)
+        model.fail($sformatf("ERROR write answered %0d", clear.resp));
+      wait_idle();
+      wait_cycles(READ_ERROR_LAG + 1);
+      lite_read(REG_READ_ERROR_COUNT, value, resp);
+      lite_read(REG_ERROR, value, resp);
+      foreach (held.memory_beat_time[half]) begin
+        realtime when;
+        when = held.memory_beat_time[half];
+        landed[(when < clear.accept_time) ? 0 : (when > clear.done_time) ? 2 : 1]++;
+      end
+      $display("clear of bit 2, release at %0d: beats at %0.3f and %0.3f ns, write accepted at %0.3f and answered at %0.3f ns",
+               offset, held.memory_beat_time[0], held.memory_beat_time[1], clear.accept_time,
+               clear.done_time);
+    end
+    $display("clear of bit 2: %0d beats before the write, %0d between, %0d after its B",
+             landed[0], landed[1], landed[2]);
+    if (landed[0] == 0 || landed[1] == 0 || landed[2] == 0)
+      model.fail("clear of bit 2: the sweep missed one of the three outcomes");
+  endtask
+
+  // a clear of bit 2 in mid-stream, with every beat failing and the beats
+  // of different reads interleaved
+  task automatic read_error_clear_in_stream();
+    logic [31:0] value;
+    logic [1:0]  resp;
+    bit          shuffle_setting;
+    $display("case clear of bit 2 in a stream of failing beats from cycle %0d", cycle);
+    shuffle_setting  = u_memory.shuffle;
+    u_memory.shuffle = 1'b1;
+    rresp_error_pct  = 100;
+    for (int index = 0; index < 400; index++) begin
+      pos_request req;
+      req = make_read(index % 2, line_addr(random_line()), index % 5 == 0 ? 0 : 1);
+      req.not_before = cycle + longint'(index);
+      send(req);
+    end
+    for (int round = 0; round < 3; round++) begin
+      wait_cycles(60);
+      lite_read(REG_READ_ERROR_COUNT, value, resp);
+      expect_write_ok(REG_ERROR, 32'h4, "ERROR");
+      lite_read(REG_READ_ERROR_COUNT, value, resp);
+      lite_read(REG_ERROR, value, resp);
+    end
+    wait_idle();
+    rresp_error_pct  = rresp_error_setting;
+    u_memory.shuffle = shuffle_setting;
+    wait_cycles(READ_ERROR_LAG + 1);
+    lite_read(REG_READ_ERROR_COUNT, value, resp);
+    lite_read(REG_ERROR, value, resp);
+  endtask
+
+  // Every beat fails while a stream of reads runs. The memory R channel
+  // carries one beat a cycle, so the count passes 0xFFFF after about 65,500
+  // cycles and must hold there for the last 2,500 beats.
+  localparam int SATURATING_READS = 34000;
+
+  task automatic read_error_saturation();
+    pos_request      last;
+    longint unsigned start;
+    logic [31:0]     value;
+    logic [1:0]      resp;
+    $display("case READ_ERROR_COUNT saturation from cycle %0d", cycle);
+    expect_write_ok(REG_ERROR, 32'h4, "ERROR");
+    rresp_error_pct = 100;
+    start = cycle + 4;
+    for (int index = 0; index < SATURATING_READS; index++) begin
+      last = make_read(index % 2, line_addr(random_line()));
+      last.not_before = start + longint'(index);
+      send(last);
+    end
+    for (int waited = 0; waited < 60 && !last.done; waited++) begin
+      wait_cycles(2000);
+      lite_read(REG_READ_ERROR_COUNT, value, resp);
+      $display("saturation: READ_ERROR_COUNT %0d in cycle %0d", value, cycle);
+    end
+    wait_idle();
+    rresp_error_pct = rresp_error_setting;
+    expect_read_errors(COUNT_MAX, 32'h4, "after the stream");
+    next_rresp.push_back(RESP_SLVERR);
+    send(make_read(1, line_addr(random_line())));
+    wait_idle();
+    expect_read_errors(COUNT_MAX, 32'h4, "after one more failing read");
+    expect_write_ok(REG_ERROR, 32'h4, "ERROR");
+    expect_read_errors(0, 32'h0, "after clearing a saturated count");
   endtask
 
   // ==========================================================================
@@ -1760,25 +2027,26 @@ module tb_hawkshead;
     expect_reg(REG_STATUS, 32'h0, "STATUS after random barriers", 32'h10f);
   endtask
 
-  // registers, counters and the write-error status
+  // registers, counters and the memory error status
   task automatic run_lite();
     logic [31:0] value;
     logic [1:0]  resp;
     logic [LINE_W-1:0] line_a;
     logic [LINE_W-1:0] line_b;
-    logic [11:0]       unmapped [4];
+    logic [11:0]       unmapped [5];
 
     expect_reg(REG_ID, ID_VALUE, "ID");
     expect_reg(REG_CONTROL, 32'h1, "CONTROL");
     expect_reg(REG_STATUS, 32'h0, "STATUS", 32'h10f);
     expect_reg(REG_ERROR, 32'h0, "ERROR");
     expect_reg(REG_ERROR_COUNT, 32'h0, "ERROR_COUNT");
+    expect_reg(REG_READ_ERROR_COUNT, 32'h0, "READ_ERROR_COUNT");
     expect_reg(REG_BARRIER, 32'h0, "BARRIER");
     for (int counter = 0; counter < 4; counter++)
       expect_reg(REG_READS + 12'(4 * counter), 32'h0, "counter after reset");
 
     // offsets outside the map
-    unmapped = '{12'h030, 12'h100, 12'h7fc, 12'hffc};
+    unmapped = '{12'h034, 12'h03c, 12'h100, 12'h7fc, 12'hffc};
     foreach (unmapped[index]) begin
       logic [11:0] addr;
       addr = unmapped[index];
@@ -1861,6 +2129,15 @@ module tb_hawkshead;
     send(make_read(1, line_addr(random_line(), 32), 0));
     wait_idle();
     check_status_registers();
+
+    // memory read errors in ERROR bit 2 and READ_ERROR_COUNT
+    read_error_beats();
+    error_bits_apart();
+    read_error_register_access();
+    read_error_clear_sweep();
+    read_error_clear_in_stream();
+    read_error_saturation();
+    check_status_registers();
   endtask
 
   // pass-through with resets of its own at the minimum length
@@ -1933,6 +2210,33 @@ module tb_hawkshead;
       send(make_read(port, line_addr(line)));
       wait_idle();
     end
+
+    // read errors cleared by a core reset, on an idle block and with
+    // failing beats in flight
+    for (int round = 0; round < 2; round++) begin
+      $display("case read errors and a core reset from cycle %0d, round %0d", cycle, round);
+      next_rresp_beats.push_back({RESP_DECERR, RESP_OKAY});
+      next_rresp.push_back(RESP_SLVERR);
+      send(make_read(0, line_addr(random_line())));
+      send(make_read(1, line_addr(random_line())));
+      wait_idle();
+      expect_read_errors(3, 32'h4, "before the core reset");
+      if (round == 1) begin
+        rresp_error_pct = 100;
+        make_pool(8, 2);
+        random_traffic(60, 1'b0, 40);
+        wait_cycles(30);
+      end
+      core_reset_pulse(CORE_RESET_MIN, 0.4 * period_ns);
+      rresp_error_pct = rresp_error_setting;
+      expect_read_errors(0, 32'h0, "after the core reset");
+      next_rresp.push_back(RESP_DECERR);
+      send(make_read(1, line_addr(random_line())));
+      wait_idle();
+      expect_read_errors(2, 32'h4, "after the core reset and a failing read");
+      expect_write_ok(REG_ERROR, 32'h4, "ERROR");
+      check_status_registers();
+    end
   endtask
 
   // Lite reset alone, and core reset in each phase of a Lite transfer. The
@@ -2004,6 +2308,20 @@ module tb_hawkshead;
       check_status_registers();
       expect_reg(REG_STATUS, 32'h0, "STATUS after core reset", 32'h10f);
     end
+
+    // a Lite reset leaves the read errors in the core
+    $display("case read errors and a Lite reset from cycle %0d", cycle);
+    next_rresp.push_back(RESP_DECERR);
+    send(make_read(0, line_addr(random_line())));
+    wait_idle();
+    expect_read_errors(2, 32'h4, "before a Lite reset");
+    @(posedge lite_clk);
+    #(0.1);
+    assert_lite_reset();
+    #(LITE_RESET_MIN * 2.0 * period_ns);
+    lite_rst_n = 1'b1;
+    expect_read_errors(2, 32'h4, "after a Lite reset");
+    check_status_registers();
   endtask
 
   // all three resets together at their minimum lengths, in mid-traffic
@@ -2037,11 +2355,18 @@ module tb_hawkshead;
 
   // random bursts, collisions, stalls, barriers and memory errors
   task automatic run_random();
+    logic [31:0] value;
+    logic [1:0]  resp;
     make_pool(12, 3);
     for (int round = 0; round < 8; round++) begin
       random_traffic(150, 1'b1, 200);
       if (round % 2)
         expect_write_ok(REG_BARRIER, 32'h1, "BARRIER");
+
+      // read error status in mid-traffic, judged by the Lite monitor
+      wait_cycles($urandom_range(10, 40));
+      lite_read(REG_READ_ERROR_COUNT, value, resp);
+      lite_read(REG_ERROR, value, resp);
       wait_cycles($urandom_range(50, 150));
     end
     wait_idle();
@@ -2056,6 +2381,12 @@ module tb_hawkshead;
   task automatic finish_run();
     wait_idle();
     model.final_check($realtime);
+    if (u_memory.slverr_sent + u_memory.decerr_sent > 0)
+      $display("memory: %0d R beats with SLVERR and %0d with DECERR", u_memory.slverr_sent,
+               u_memory.decerr_sent);
+    if (rresp_error_setting > 0 && (u_memory.slverr_sent == 0 || u_memory.decerr_sent == 0))
+      model.fail($sformatf("+rresp_error_pct=%0d, but not both SLVERR and DECERR were sent",
+                           rresp_error_setting));
     $display("FIGURE cycles %0d", cycle);
     if (model.errors == 0) begin
       $display("BENCH PASS");
@@ -2079,10 +2410,12 @@ module tb_hawkshead;
       ready_low_pct = 0;
     if (!$value$plusargs("rresp_error_pct=%d", rresp_error_pct))
       rresp_error_pct = 0;
+    rresp_error_setting = rresp_error_pct;
     if (!$value$plusargs("bresp_error_pct=%d", bresp_error_pct))
       bresp_error_pct = 0;
     if (!$value$plusargs("watchdog_cycles=%d", watchdog_cycles))
-      watchdog_cycles = (test_name == "ordering") ? 200000 : 60000;
+      watchdog_cycles = (test_name == "ordering") ? 200000 :
+                        (test_name == "lite")     ? 150000 : 60000;
     void'($urandom(seed));
     hold_r = 1'b0;
     hold_b = 1'b0;
