@@ -1414,12 +1414,77 @@ checks the changed chains without a change of its own.
 
 The routed database of each level is kept as the start of a later change
 (``make base``): ``build/base/LEVEL/LEVEL.odb``, with its DEF, netlist and
-GDS beside it. A change of function goes in as a patch applied to a copy
-of the RTL, so rtl/ and flow/ keep release 1.2's content and build the
-start again byte for byte. ``make base`` compares each file with the sums
+GDS beside it. rtl/ holds the RTL of the latest change of function, and
+``eco/read_error.patch`` holds that change against release 1.2.
+``make release-rtl`` takes the patch back out of a copy of rtl/ in
+``build/release_1_2``, and the top's base layers are synthesized from that
+copy, so that the start is built again byte for byte. ``make base`` compares each file with the sums
 in ``views/LEVEL/LEVEL.base.sha256``, and ``make signoff`` runs it. The
 change itself is a script on that database. It moves no cell and adds
 none, so that sign-off's frozen check on the base layers holds. It
 disconnects the spares' inputs from their tie nets, joins the spares into
 the nets of the change and routes the touched nets again. A change inside
 the slice changes the partition, so all four instances change alike.
+
+15.6 Read-error change
+----------------------
+
+Release 1.3 adds ERROR bit 2 and READ_ERROR_COUNT (interface, sections 5.4
+and 6.3) in metal only, on release 1.2's routed top. The slice does not
+change. In the RTL, a memory read error is an R beat whose registered
+``rresp`` has bit 1 set. It is registered once more in ``u_lite_regs``
+(``read_error_q``) and counted in a 16-bit saturating counter, which the
+clear of ERROR bit 2 and the core reset set to 0. ERROR bit 2 is the OR of
+the counter's bits, so the two always agree. The Lite slave keeps a third
+write-data bit and a third clear bit for its command. The new read fields
+are decoded after release 1.2's map in the read mux, so that the old mux
+stays as it was and the change sits on its output.
+
+The change is built by a scripted stage (``flow/eco.mk``) in the steps
+below. Each step's output is a file, and the stage repeats exactly at a
+fixed thread count.
+
+1. Synthesis of the changed RTL, with the operators that it shares with
+   release 1.2 built as they were (``build/hawkshead_pos/eco/synth``).
+   This netlist is sign-off's ``synth`` for ``equiv``.
+2. ``flow/scripts/eco_cones.py`` compares the new netlist with the routed
+   base by register name. Each register's D function, each macro input and
+   each output is simulated in both netlists on 65,536 patterns, from the
+   same random register states and inputs, in segments in which a bit is 1
+   with a chance of 1/16 to 15/16. A register whose function differs, a
+   register that only the new netlist has, and every register that new
+   registers reach through logic are changed. A register of the base that
+   the new netlist lacks stops the script.
+3. The fan-in cone of each changed register is taken from the new netlist
+   and cut at every net whose values equal, or are the inverse of, a net of
+   the base. Where the register exists in the base, a net of the cone is
+   also cut where the base's old D net can take its place without changing
+   the register's values. A second, independent set of patterns checks
+   every cut, and a refuted cut is dropped and the cones are taken again.
+   Nets that the new registers reach are never cut.
+4. The cones are mapped onto the spare groups' logic masters by synthesis
+   (``tools/eco_map.tcl``) at a period of 450 ps. The counter and its
+   event register are mapped apart and placed in the tile of nine groups
+   nearest them (section 15.3).
+5. The other cells take their places from the mean of their neighbours,
+   and each takes the free spare of its master nearest to that place,
+   scarce masters first. The new registers take spare flops of their own
+   clock, which stay on the leaves where they hang. A net whose loads lie
+   more than 12 um from its driver gets a spare buffer within 10 um of the
+   driver, and one more every 60 um on the way.
+6. The script writes ``eco/hawkshead_pos.eco``: each spare used, with its
+   master and its pins' nets, and each existing pin that moves. The
+   committed file must equal the one written again (``make eco-file``).
+7. ``flow/scripts/eco_apply.tcl`` makes the connections on the base
+   database, removes the wiring of every net whose pins changed, and routes
+   those nets by incremental global routing and detailed routing. It stops
+   if any cell moved, changed or went missing. The result is
+   ``6_1_fill.odb`` of the flow variant ``eco``, which the flow's final
+   report and GDS merge finish as for the base.
+
+Sign-off's ``frozen`` check holds the final top to the base's DEF with the
+base layers, pins, outline and clock tree kept and the supply layers M8 and
+M9 and their vias unchanged. ``equiv`` compares the final netlist with the
+changed RTL's netlist and ``rtl`` with the changed RTL. The slice keeps
+release 1.2's layout, and its sign-off holds its netlist, ports and clock
+tree to release 1.2's netlist.

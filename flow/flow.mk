@@ -50,6 +50,13 @@ SIGNOFF_TIMER ?= $(SIGNOFF_EXTRACTOR)
 layout_work    = $(CURDIR)/build/$(1)/flow
 layout_results = $(call layout_work,$(1))/results/asap7/$(1)/base
 
+# The final layout of each level: the slice's own, and at the top the
+# metal-only change on release 1.2's base layers (flow/eco.mk)
+pos_slice_FINAL_VARIANT     := base
+hawkshead_pos_FINAL_VARIANT := eco
+final_results = $(call layout_work,$(1))/results/asap7/$(1)/$($(1)_FINAL_VARIANT)
+final_reports = $(call layout_work,$(1))/reports/asap7/$(1)/$($(1)_FINAL_VARIANT)
+
 # Stock flow with the level's settings
 layout_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk \
@@ -66,6 +73,10 @@ layout_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # Run one of the flow's own scripts in the level's environment
 layout_script = $(call layout_make,$(1)) run RUN_SCRIPT=$(2) RUN_LOG_NAME_STEM=$(basename $(notdir $(2)))
+
+# The same on the level's final layout
+final_script = $(call layout_make,$(1)) FLOW_VARIANT=$($(1)_FINAL_VARIANT) run RUN_SCRIPT=$(2) \
+  RUN_LOG_NAME_STEM=$(basename $(notdir $(2)))
 
 # ----------------------------------------------------------------------------
 # Stages of one level
@@ -178,9 +189,9 @@ $(call layout_results,$(1))/6_final.gds: $(call layout_results,$(1))/5_route.odb
 	$$(call layout_make,$(1)) do-gds
 	python3 $(FLOW_DIR)/scripts/gds_fixed_dates.py $$@
 
-$(call layout_work,$(1))/reports/asap7/$(1)/base/$(1)_routed.png: $(call layout_results,$(1))/6_final.gds
+$(call final_reports,$(1))/$(1)_routed.png: $(call final_results,$(1))/6_final.gds
 	QT_QPA_PLATFORM=offscreen $$(call layout_make,$(1)) OPENROAD_EXE=$(shell command -v openroad) \
-	  run RUN_SCRIPT=$(FLOW_DIR)/scripts/routed_image.tcl RUN_LOG_NAME_STEM=routed_image
+	  FLOW_VARIANT=$($(1)_FINAL_VARIANT) run RUN_SCRIPT=$(FLOW_DIR)/scripts/routed_image.tcl RUN_LOG_NAME_STEM=routed_image
 
 # Spare groups marked in red on the placed cells. The scratch session
 # deletes cells from its own copy of the layout and saves nothing.
@@ -202,12 +213,12 @@ build/$(1)/spare_timing.txt: $(call layout_results,$(1))/3_place.odb $(FLOW_DIR)
 
 # Floorplan, scan and placement targets held on the routed layout, with
 # the functional constraints as sign-off reads them
-check-routed-$(1): $(call layout_results,$(1))/6_final.gds
-	$$(call layout_script,$(1),$(CURDIR)/scripts/check_placed.tcl) \
-	  CHECK_ODB=$(call layout_results,$(1))/6_final.odb CHECK_SDC=$(abspath $($(1)_SDC)) \
+check-routed-$(1): $(call final_results,$(1))/6_final.gds
+	$$(call final_script,$(1),$(CURDIR)/scripts/check_placed.tcl) \
+	  CHECK_ODB=$(call final_results,$(1))/6_final.odb CHECK_SDC=$(abspath $($(1)_SDC)) \
 	  RUN_LOG_NAME_STEM=check_placed_routed
-	$$(call layout_script,$(1),$(CURDIR)/scripts/check_floorplan.tcl) \
-	  CHECK_ODB=$(call layout_results,$(1))/6_final.odb RUN_LOG_NAME_STEM=check_floorplan_routed
+	$$(call final_script,$(1),$(CURDIR)/scripts/check_floorplan.tcl) \
+	  CHECK_ODB=$(call final_results,$(1))/6_final.odb RUN_LOG_NAME_STEM=check_floorplan_routed
 
 .PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1) check-routed-$(1) spares-picture-$(1) spare-timing-$(1)
 spare-timing-$(1): build/$(1)/spare_timing.txt
@@ -215,7 +226,7 @@ spares-picture-$(1): $(call layout_work,$(1))/reports/asap7/$(1)/base/$(1)_spare
 cts-$(1): $(call layout_results,$(1))/4_cts.odb
 grt-$(1): $(call layout_results,$(1))/5_1_grt.odb
 route-$(1): $(call layout_results,$(1))/5_route.odb
-final-$(1): $(call layout_work,$(1))/reports/asap7/$(1)/base/$(1)_routed.png
+final-$(1): $(call final_reports,$(1))/$(1)_routed.png
 
 endef
 
@@ -240,14 +251,14 @@ build/$(1)/flow/inputs_abstract.sha: FORCE
 # with several loaded every view takes the slow clock-to-output. The
 # constraints lose set_driving_cell, whose cell delay the timing model
 # would add to every arc.
-build/$(1)/abstract/$(1).lef: $(call layout_results,$(1))/6_final.gds build/$(1)/flow/inputs_abstract.sha
+build/$(1)/abstract/$(1).lef: $(call final_results,$(1))/6_final.gds build/$(1)/flow/inputs_abstract.sha
 	mkdir -p build/$(1)/abstract
 	grep -v set_driving_cell $($(1)_SDC) > build/$(1)/abstract/$(1).abstract.sdc
-	$$(call layout_script,$(1),$(FLOW_DIR)/scripts/extract.tcl) OPENROAD_EXE=$(SIGNOFF_EXTRACTOR) \
-	  EXTRACT_DEF=$(call layout_results,$(1))/6_final.def EXTRACT_SPEF=$(CURDIR)/build/$(1)/abstract/$(1).spef \
+	$$(call final_script,$(1),$(FLOW_DIR)/scripts/extract.tcl) OPENROAD_EXE=$(SIGNOFF_EXTRACTOR) \
+	  EXTRACT_DEF=$(call final_results,$(1))/6_final.def EXTRACT_SPEF=$(CURDIR)/build/$(1)/abstract/$(1).spef \
 	  RUN_LOG_NAME_STEM=abstract_parasitics
 	$$(foreach corner,slow typical fast,SIGNOFF_ROLE=$$(corner) \
-	  $$(call layout_script,$(1),$(FLOW_DIR)/scripts/abstract.tcl) ABSTRACT_CORNER=$$(corner) \
+	  $$(call final_script,$(1),$(FLOW_DIR)/scripts/abstract.tcl) ABSTRACT_CORNER=$$(corner) \
 	  RUN_LOG_NAME_STEM=abstract_$$(corner) &&) true
 
 .PHONY: abstract-$(1)

@@ -62,7 +62,7 @@ FLAT_TOP_SOURCE ?= signoff
 
 # At 3_place the top has no clock tree yet, so its clock arrivals mean
 # little. FLAT_TOP_STAGE=6_final estimates the routed netlist instead.
-FLAT_TOP_RESULTS ?= build/$(FLAT_TOP)/flow/results/asap7/$(FLAT_TOP)/base
+FLAT_TOP_RESULTS ?= build/$(FLAT_TOP)/flow/results/asap7/$(FLAT_TOP)/eco
 FLAT_TOP_STAGE   ?= 3_place
 FLAT_ESTIMATE    := $(FLAT_DIR)/estimate
 

@@ -43,6 +43,11 @@ test-spare-report:
 	  || { echo "tiles: failed on a good input"; cat $(SPARE_TEST_DIR)/tiles.txt; exit 1; }
 	@grep -q -x 'FIGURE tiles_spare_reach_pair_um 14.34' $(SPARE_TEST_DIR)/tiles.txt
 	@echo "tiles: $$(tail -n 1 $(SPARE_TEST_DIR)/tiles.txt)"
+	@$(call spare_case_report,used,used,$(SPARE_CASE_PLAN)) \
+	  || { echo "used: failed on a good input"; cat $(SPARE_TEST_DIR)/used.txt; exit 1; }
+	@grep -q -x 'FIGURE used_spares_used 2' $(SPARE_TEST_DIR)/used.txt
+	@grep -q -x 'FIGURE used_spare_kept_pair_pct 0.00' $(SPARE_TEST_DIR)/used.txt
+	@echo "used: $$(tail -n 1 $(SPARE_TEST_DIR)/used.txt)"
 	$(call spare_bad_case,far_cell,far_cell,$(SPARE_CASE_PLAN),gate reaches 21.54 um at u_core/far_and)
 	$(call spare_bad_case,foreign_spare,foreign_spare,$(SPARE_CASE_PLAN),which the plan does not list)
 	$(call spare_bad_case,unplaced,unplaced,$(SPARE_CASE_PLAN),component u_core/and_0 is not placed)
@@ -52,6 +57,7 @@ test-spare-report:
 	$(call spare_bad_case,truncated,truncated,$(SPARE_CASE_PLAN),the file is cut short)
 	$(call spare_bad_case,malformed_plan,pass,$(SPARE_CASE_DIR)/malformed.plan,unparsed term nand1 of kind pair)
 	$(call spare_bad_case,tiles_apart,pass,$(SPARE_CASE_DIR)/tiles_apart.plan,pair has no tile of 2 groups within 2.00 um)
-	@echo "spare report cases: 2 passed, 9 failed as expected"
+	$(call spare_bad_case,used_tied,used_tied,$(SPARE_CASE_PLAN),used spare input spare_g000_nand0/B is still on the tie net of its group)
+	@echo "spare report cases: 3 passed, 10 failed as expected"
 
 .PHONY: test-spare-report

@@ -252,6 +252,38 @@ def read_def(path):
                     components.append(parse_component(statement, f"{path}:{start}"))
                     statement = []
 
+        # spare pins and the nets they are on
+        spare_pins = {}
+        in_nets = False
+        net = None
+        for number, line in enumerate(stream, 1):
+            words = strip_comment(line).split()
+            if not words:
+                continue
+            if not in_nets:
+                if words[0] == "NETS":
+                    in_nets = True
+                continue
+            if words[:2] == ["END", "NETS"]:
+                in_nets = False
+                break
+            index = 0
+            if words[0] == "-":
+                net = words[1]
+                index = 2
+            while index < len(words):
+                if words[index] == "(" and index + 3 < len(words) and words[index + 3] == ")":
+                    instance, pin = words[index + 1], words[index + 2]
+                    if instance.startswith("spare_"):
+                        spare_pins[(instance, pin)] = net
+                    index += 4
+                elif words[index] in ("+", "NEW"):
+                    break
+                else:
+                    index += 1
+        if in_nets:
+            raise InputError(f"{path}: NETS has no END, so the file is cut short")
+
     if units is None:
         raise InputError(f"{path}: no UNITS DISTANCE MICRONS line ahead of COMPONENTS")
     if declared is None:
@@ -267,15 +299,39 @@ def read_def(path):
         tail = [line.strip() for line in stream.read().decode("latin-1").splitlines()]
     if "END DESIGN" not in [line for line in tail if line][-1:]:
         raise InputError(f"{path}: no END DESIGN at the end, so the file is cut short")
-    return units, components
+    return units, components, spare_pins
 
 
 # ----------------------------------------------------------------------------
 # Cells
 # ----------------------------------------------------------------------------
 
-def sort_cells(components, units, macros, plan):
-    """Logic cell centres, spare groups and counts of the level."""
+# Pins of a spare flop that stay on the clock tree and the scan chain when
+# a change uses it
+FLOP_KEPT_PINS = {"CLK", "SE", "SI", "QN"}
+GATE_OUTPUTS = {"Y"}
+
+
+def spare_use(name, spare_class, group, spare_pins, pins_of):
+    """Whether a change has joined the spare, and the inputs that it left
+    on the group's tie net."""
+    low = f"{group}_low"
+    pins = pins_of.get(name, [])
+    if spare_class == TIE_CLASS:
+        return False, []
+    if spare_class == "flop":
+        return spare_pins.get((name, "D"), low) != low, []
+    used = any(spare_pins[(name, pin)] != low for pin in pins)
+    tied = [pin for pin in pins if pin not in GATE_OUTPUTS and spare_pins[(name, pin)] == low]
+    return used, tied if used else []
+
+
+def sort_cells(components, units, macros, plan, spare_pins):
+    """Logic cell centres, spare groups and counts of the level. A group
+    counts only the cells that no change has used."""
+    pins_of = {}
+    for (name, pin) in spare_pins:
+        pins_of.setdefault(name, []).append(pin)
     missing = [(master, name) for name, master, *_ in components if master not in macros]
     if missing:
         shown = ", ".join(f"{name} ({master})" for master, name in missing[:5])
@@ -284,7 +340,8 @@ def sort_cells(components, units, macros, plan):
 
     logic = []
     groups = {}
-    counts = {"standard": 0, "standard_area": 0.0, "spares": 0, "ties": 0, "spare_area": 0.0}
+    counts = {"standard": 0, "standard_area": 0.0, "spares": 0, "ties": 0, "spare_area": 0.0,
+              "used": [], "tied": []}
     for name, master, x, y, orientation in components:
         macro_class, width, height = macros[master]
         area = width * height
@@ -310,7 +367,12 @@ def sort_cells(components, units, macros, plan):
         group["sum_x"] += centre[0]
         group["sum_y"] += centre[1]
         spare_class = plan["class_of"][master]
-        group["classes"][spare_class] = group["classes"].get(spare_class, 0) + 1
+        used, tied = spare_use(name, spare_class, spare.group(1), spare_pins, pins_of)
+        if used:
+            counts["used"].append((spare.group(1), name, master, spare_class))
+            counts["tied"] += [f"{name}/{pin}" for pin in tied]
+        else:
+            group["classes"][spare_class] = group["classes"].get(spare_class, 0) + 1
         counts["spares"] += 1
         counts["spare_area"] += area
         if spare_class == TIE_CLASS:
@@ -438,9 +500,26 @@ def report(args, plan, logic, groups, counts):
         ["spare share of area", f"{area_share:.2f}", "%"],
     ], [False, True, False])
 
+    # cells that a change has used
+    if counts["used"]:
+        by_class = {}
+        for group, name, master, spare_class in counts["used"]:
+            by_class[spare_class] = by_class.get(spare_class, 0) + 1
+        used_groups = sorted({group for group, *_ in counts["used"]})
+        lines += ["", "Used by a change"]
+        lines += table([["cells", str(len(counts["used"])), ""], ["groups", str(len(used_groups)), ""]]
+                       + [[f"  {name}", str(by_class[name]), ""] for name in plan["classes"] if name in by_class],
+                       [False, True, False])
+        lines += [""]
+        lines += table([["group", "cell", "master", "class"]]
+                       + [[group, name, master, spare_class] for group, name, master, spare_class in counts["used"]],
+                       [False, False, False, False])
+    for pin in counts["tied"]:
+        failures.append(f"used spare input {pin} is still on the tie net of its group")
+
     columns = plan["classes"] + [TIE_CLASS]
     if groups:
-        lines += ["", "Groups"]
+        lines += ["", "Groups, cells left"]
         rows = [["group", "x um", "y um", "cells"] + columns]
         for group in groups:
             rows.append([group["name"], f"{group['x']:.2f}", f"{group['y']:.2f}", str(group["cells"])]
@@ -468,6 +547,10 @@ def report(args, plan, logic, groups, counts):
             rows.append(row + ["-", "-", "-", "FAIL"])
             continue
         if short:
+            if counts["used"]:
+                figures.append(f"FIGURE {args.level}_spare_kept_{kind['name']}_pct 0.00")
+                rows.append(row + ["-", "-", "-", "SPENT"])
+                continue
             failures.append(f"all groups together cannot build {kind['name']}: "
                             + ", ".join(f"{name} {totals[name]} of {kind['needs'][name]}" for name in short))
             rows.append(row + ["-", "-", "-", "FAIL"])
@@ -475,6 +558,14 @@ def report(args, plan, logic, groups, counts):
         reaches = kind_reaches(logic, usable, kind["needs"])
         largest = max(range(len(reaches)), key=lambda index: (reaches[index], -index))
         verdict = "PASS" if reaches[largest] <= kind["reach"] else "FAIL"
+
+        # Once a change has used spares, the cells near it lose their
+        # reach by design, so a kind beyond its reach is reported with the
+        # share of cells that keep it and does not fail.
+        if verdict == "FAIL" and counts["used"]:
+            verdict = "SPENT"
+            kept = 100.0 * sum(1 for reach in reaches if reach <= kind["reach"]) / len(reaches)
+            figures.append(f"FIGURE {args.level}_spare_kept_{kind['name']}_pct {kept:.2f}")
         if verdict == "FAIL":
             failures.append(f"{kind['name']} reaches {reaches[largest]:.2f} um at {logic[largest][2]}, "
                             f"beyond its {kind['reach']:.2f} um")
@@ -486,6 +577,7 @@ def report(args, plan, logic, groups, counts):
     if failures:
         lines += ["", "Failures"] + [f"  {failure}" for failure in failures]
     lines += ["", f"FIGURE {args.level}_spare_groups {len(groups)}",
+              f"FIGURE {args.level}_spares_used {len(counts['used'])}",
               f"FIGURE {args.level}_spare_cells {counts['spares']}",
               f"FIGURE {args.level}_spare_area_um2 {counts['spare_area']:.3f}"] + figures
     return lines, failures
@@ -504,8 +596,8 @@ def main():
     try:
         plan = read_plan(args.plan)
         macros = read_lef(args.lef)
-        units, components = read_def(args.layout)
-        logic, groups, counts = sort_cells(components, units, macros, plan)
+        units, components, spare_pins = read_def(args.layout)
+        logic, groups, counts = sort_cells(components, units, macros, plan, spare_pins)
         lines, failures = report(args, plan, logic, groups, counts)
     except InputError as error:
         lines = [f"spare cell report: {args.level} (plan {args.plan})", f"  error: {error}"]

@@ -8,10 +8,22 @@ design  = "designs/hawkshead_pos.json"
 # lite_clk is core_clk divided by two, with rising edges aligned at the pins
 related_clocks = [["core_clk", "lite_clk"]]
 
+# The final layout is the metal-only change on release 1.2's routed top,
+# and synth is the changed RTL synthesized again.
 [files]
-synth = "build/hawkshead_pos/synth/hawkshead_pos.v"
-def   = "build/hawkshead_pos/flow/results/asap7/hawkshead_pos/base/6_final.def"
-gds   = "build/hawkshead_pos/flow/results/asap7/hawkshead_pos/base/6_final.gds"
+synth = "build/hawkshead_pos/eco/synth/hawkshead_pos.v"
+def   = "build/hawkshead_pos/flow/results/asap7/hawkshead_pos/eco/6_final.def"
+gds   = "build/hawkshead_pos/flow/results/asap7/hawkshead_pos/eco/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Metal-only change on release 1.2's base layers
+# ----------------------------------------------------------------------------
+
+[frozen]
+start  = "build/base/hawkshead_pos/hawkshead_pos.def"
+keep   = ["base_layers", "pins", "outline", "clock_tree"]
+layers = ["M8", "M9", "V8"]
+reason = "the read-error register is built from the top's spare cells and new wiring on release 1.2's routed top, whose base layers, pins, outline and clock tree stay as made; the supply mesh on M8 and M9 is not touched"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -178,8 +190,8 @@ reason = "the Lite registers are 32-bit words at word-aligned offsets"
 
 [[allow]]
 what   = "unread_input"
-names  = ["s_axil_wdata[2]", "s_axil_wdata[3]", "s_axil_wdata[4]", "s_axil_wdata[5]", "s_axil_wdata[6]", "s_axil_wdata[7]", "s_axil_wdata[8]", "s_axil_wdata[9]", "s_axil_wdata[10]", "s_axil_wdata[11]", "s_axil_wdata[12]", "s_axil_wdata[13]", "s_axil_wdata[14]", "s_axil_wdata[15]", "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axil_wstrb[1]", "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
-reason = "every writable Lite register bit lies in bits 1 and 0 (CONTROL and ERROR), and BARRIER takes any write, so the upper data bits and strobes are never stored"
+names  = ["s_axil_wdata[3]", "s_axil_wdata[4]", "s_axil_wdata[5]", "s_axil_wdata[6]", "s_axil_wdata[7]", "s_axil_wdata[8]", "s_axil_wdata[9]", "s_axil_wdata[10]", "s_axil_wdata[11]", "s_axil_wdata[12]", "s_axil_wdata[13]", "s_axil_wdata[14]", "s_axil_wdata[15]", "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axil_wstrb[1]", "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
+reason = "every writable Lite register bit lies in bits 2 to 0 (CONTROL and ERROR), and BARRIER takes any write, so the upper data bits and strobes are never stored"
 
 # ----------------------------------------------------------------------------
 # Hand-off views: the committed copies against the ones just built

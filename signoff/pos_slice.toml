@@ -11,6 +11,20 @@ def   = "build/pos_slice/flow/results/asap7/pos_slice/base/6_final.def"
 gds   = "build/pos_slice/flow/results/asap7/pos_slice/base/6_final.gds"
 
 # ----------------------------------------------------------------------------
+# Release 1.2's layout, unchanged by the top's metal-only change
+# ----------------------------------------------------------------------------
+
+# The command refuses a start that equals the final layout, which the
+# slice's DEF does byte for byte, so the start is release 1.2's netlist and
+# the kinds that a netlist can hold. make base holds the DEF, GDS, netlist
+# and database to release 1.2's sums, which covers placement, pins and
+# outline.
+[frozen]
+start  = "build/base/pos_slice/pos_slice.v"
+keep   = ["ports", "netlist", "clock_tree"]
+reason = "the read-error change is built at the top alone, so the slice stays release 1.2's layout, cell for cell and connection for connection"
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 

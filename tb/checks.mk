@@ -6,7 +6,7 @@ CHECKS_DIR := build/checks
 
 # Netlists under test
 SCAN_NETLIST_pos_slice     ?= build/pos_slice/flow/results/asap7/pos_slice/base/6_final.v
-SCAN_NETLIST_hawkshead_pos ?= build/hawkshead_pos/flow/results/asap7/hawkshead_pos/base/6_final.v
+SCAN_NETLIST_hawkshead_pos ?= build/hawkshead_pos/flow/results/asap7/hawkshead_pos/eco/6_final.v
 RESET_X_SLICE_NETLIST      ?= $(SCAN_NETLIST_pos_slice)
 RESET_X_TOP_NETLIST        ?= $(SCAN_NETLIST_hawkshead_pos)
 
