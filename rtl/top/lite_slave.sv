@@ -98,14 +98,23 @@ module lite_slave
   assign clear_request = w_byte0_q && w_bits_q[1];
 
   always_comb begin
-    write_known   = (aw_word_q <= REG_READ_ERRORS);
+    write_known   = (aw_word_q <= REG_PARKS);
     write_command = 1'b0;
     case (aw_word_q)
       REG_CONTROL: write_command = clear_request;
       REG_BARRIER: write_command = 1'b1;
-      REG_ERROR:   write_command = (error_mask != 3'b000);
+      REG_ERROR:   write_command = (error_mask[1:0] != 2'b00);
       default:     write_command = 1'b0;
     endcase
+
+    // Fields added after the base layers are decoded apart from the map
+    // above, so that the change could be built from spare cells.
+    if (aw_word_q == REG_READ_ERRORS) begin
+      write_known = 1'b1;
+    end
+    if ((aw_word_q == REG_ERROR) && error_mask[2]) begin
+      write_command = 1'b1;
+    end
   end
 
   always_ff @(posedge clk) begin
