@@ -851,6 +851,36 @@ def read_plan_masters(path):
 PER_GROUP = {}
 
 
+def weighted_liberty(paths, masters, folder, weight, factors=None):
+    """Copies of the Liberty files in which each spare master's area grows
+    as it is scarcer in a group, by the power weight, and by its factor,
+    so that the mapping leans on the kinds that the spares have more of."""
+    most = max(PER_GROUP[master] for master in masters)
+    factors = factors or {}
+    os.makedirs(folder, exist_ok=True)
+    written = []
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as stream:
+            text = stream.read()
+
+        def scale(match):
+            name, body = match.group(1), match.group(2)
+            if name not in masters:
+                return match.group(0)
+            factor = (most / PER_GROUP[name]) ** weight * factors.get(name, 1.0)
+            body = re.sub(r"(\n\s*area\s*:\s*)([\d.]+)",
+                          lambda found: f"{found.group(1)}{float(found.group(2)) * factor:.5f}", body, count=1)
+            return f"cell ({name}){body}"
+
+        text = re.sub(r"cell \((\w+)\)(\s*\{[^{}]*?\n\s*area\s*:\s*[\d.]+)", scale, text)
+        target = os.path.join(folder, os.path.basename(path).replace(".gz", ""))
+        with open(target, "w") as stream:
+            stream.write(text)
+        written.append(target)
+    return written
+
+
 def spare_inventory(base, places, masters, tie, clock_ports):
     spares = []
     tie_nets = set()
@@ -910,11 +940,13 @@ def main():
     parser.add_argument("--hop", type=float, default=60.0, help="distance between repeaters, um")
     parser.add_argument("--period", type=float, default=450.0, help="period of the patch's mapping, ps")
     parser.add_argument("--fanout", type=int, default=4, help="loads at which a spare gate gets a buffer")
+    parser.add_argument("--weight", type=float, default=0.0,
+                        help="power of a master's scarcity in a group that scales its area in the mapping")
     parser.add_argument("--near", type=float, default=12.0, help="farthest load that a spare drives unbuffered, um")
     parser.add_argument("--search", type=float, default=10.0, help="radius in which a repeater is looked for, um")
     parser.add_argument("--seed", default="eco")
     parser.add_argument("--cluster", action="append", default=[],
-                        help="NAME:ENDPOINT REGEX:BARRED MASTERS:HOME, HOME being tile or empty")
+                        help="NAME:ENDPOINT REGEX:BARRED MASTERS:HOME:PERIOD, HOME being tile or empty")
     arguments = parser.parse_args()
 
     try:
@@ -964,88 +996,89 @@ def forward_values(patch, design, order, overrides):
     return values
 
 
-def find_rewires(base, new, base_check, new_check, reached, changed, spare, pair):
+def find_rewires(base, new, reached, changed, spare):
     """Nets of the base whose loads, moved to a net of the new netlist,
-    bring every endpoint that they reach to the new netlist's values on
-    both sets of patterns. Such a rewire stands in for the cones of all
+    give every endpoint that they reach its new function. A net qualifies
+    where the patterns cannot tell it from the new net and the move is
+    proved, endpoint by endpoint, over every combination of the registers
+    and inputs behind it. Such a rewire stands in for the cones of all
     those endpoints."""
     endpoint_of = defaultdict(list)
     for key, net in base.endpoints.items():
         endpoint_of[net].append(key)
-    remaining = set(changed)
-    rewires = []
-    window = (1 << 4096) - 1
-    pool = [net for net, value in base.value.items()
-            if not net.startswith("<") and value not in (0, base.mask) and net in base.loads
-            and base.driver.get(net, ("port", ""))[0] != "port" and not spare.match(base.driver[net][0])
-            and not any(load[0] == "port" for load in base.loads[net])]
-    low = {net: base.value[net] & window for net in pool}
-    # candidates reach two or more changed endpoints in the new netlist, the
-    # ones that reach the most first
     new_endpoint_of = defaultdict(list)
     for key, net in new.endpoints.items():
         new_endpoint_of[net].append(key)
+    by_value = defaultdict(list)
+    for net, value in base.value.items():
+        driver = base.driver.get(net)
+        if net.startswith("<") or value in (0, base.mask) or driver is None or driver[0] == "port" \
+                or spare.match(driver[0]) or base.kind[driver[0]][0] != "logic" \
+                or any(load[0] == "port" for load in base.loads.get(net, [])):
+            continue
+        by_value[value].append(net)
+
+    # candidates reach two or more changed endpoints, the most first
+    remaining = set(changed)
     reach = {}
     for net in reached:
-        driver = new.driver.get(net, ("port",))
+        driver = new.driver.get(net, ("port", ""))
         if driver[0] == "port" or new.kind[driver[0]][0] != "logic":
             continue
-        cone = fanout_order(new, net)
-        touched = {net} | {new.resolve(pins[pin][0]) for name in cone
-                           for pin, pins in [(p, new.netlist.instances[name][1]) for p in new.netlist.instances[name][1]]
-                           if pins.get(pin)}
-        keys = {key for touched_net in touched for key in new_endpoint_of.get(touched_net, []) if key in remaining}
+        keys = set(new_endpoint_of.get(net, []))
+        for name in fanout_order(new, net):
+            master, pins = new.netlist.instances[name]
+            for pin, data in new.cells[master]["pins"].items():
+                if data["direction"] == "output" and pins.get(pin):
+                    keys.update(new_endpoint_of.get(new.resolve(pins[pin][0]), []))
+        keys &= remaining
         if len(keys) >= 2:
             reach[net] = keys
-    order = sorted(reach, key=lambda net: (-len(reach[net]), net))
-    for net in order:
-        if not remaining:
-            break
+    memo_new, memo_base = {}, {}
+    rewires = []
+    for net in sorted(reach, key=lambda item: (-len(reach[item]), item)):
         if not reach[net] & remaining:
             continue
-        value = new.value[net]
-        target_low = value & window
-        ranked = sorted(pool, key=lambda other: min((low[other] ^ target_low).bit_count(),
-                                                    (low[other] ^ target_low ^ window).bit_count()))[:4]
-        for other in ranked:
-            for inverted in (False, True):
-                wanted = value ^ (base.mask if inverted else 0)
-                distance_bits = (base.value[other] ^ wanted).bit_count()
-                if distance_bits == 0 or distance_bits > base.mask.bit_length() // 64:
+        for inverted in (False, True):
+            value = new.value[net] ^ (new.mask if inverted else 0)
+            done = False
+            for other in sorted(by_value.get(value, [])):
+                affected = set()
+                for name in fanout_order(base, other):
+                    master, pins = base.netlist.instances[name]
+                    for pin, data in base.cells[master]["pins"].items():
+                        if data["direction"] == "output" and pins.get(pin):
+                            affected.update(endpoint_of.get(base.resolve(pins[pin][0]), []))
+                affected.update(endpoint_of.get(other, []))
+                if not affected or not affected & remaining or any(key not in new.endpoints for key in affected):
                     continue
-                cone = fanout_order(base, other)
-                accepted = True
-                covered = set()
-                for design, reference, source in ((base, new, value), (base_check, new_check, new_check.value[net])):
-                    source = source ^ (design.mask if inverted else 0)
-                    values = forward_values(None, design, cone, {other: source})
-                    values[other] = source
-                    for changed_net in values:
-                        for key in endpoint_of.get(changed_net, []):
-                            if spare.match(key) or key not in reference.endpoints:
-                                continue
-                            if values[changed_net] != reference.value[reference.endpoints[key]]:
-                                accepted = False
-                            elif key in remaining:
-                                covered.add(key)
-                    if not accepted:
+                proved = True
+                for key in sorted(affected):
+                    keys = set(support(base, base.endpoints[key], memo_base)) | \
+                        set(support(new, net, memo_new)) | set(support(new, new.endpoints[key], memo_new))
+                    if len(keys) > EXACT_SUPPORT:
+                        proved = False
                         break
-                if accepted and covered:
+                    table = truth_table(keys)
+                    source, full = exact_values(new, net, support(new, net, memo_new), table)
+                    moved, _ = exact_values(base, base.endpoints[key], support(base, base.endpoints[key], memo_base),
+                                            table, {other: source ^ (full if inverted else 0)})
+                    wanted, _ = exact_values(new, new.endpoints[key], support(new, new.endpoints[key], memo_new),
+                                             table)
+                    if moved != wanted:
+                        proved = False
+                        break
+                if proved:
+                    covered = affected & remaining
                     rewires.append({"net": net, "base": other, "inverted": inverted,
                                     "loads": list(base.loads[other]), "covered": sorted(covered)})
                     remaining -= covered
-                    # the old net keeps its driver and its old values
-                    for design, source in ((base, value), (base_check, new_check.value[net])):
-                        source = source ^ (design.mask if inverted else 0)
-                        values = forward_values(None, design, cone, {other: source})
-                        values.pop(other)
-                        design.value.update(values)
                     print(f"eco_cones: loads of {other} move to {'the inverse of ' if inverted else ''}{net}, "
-                          f"{len(covered)} endpoints, {len(base.loads[other])} pins")
+                          f"proved at {len(affected)} endpoints, {len(covered)} of them changed")
+                    done = True
                     break
-            else:
-                continue
-            break
+            if done:
+                break
     return rewires, sorted(remaining)
 
 
@@ -1074,6 +1107,23 @@ def build_patch(base, new, places, pins, reached, changed, added, blocked, rewir
 # Cuts whose nets depend on at most this many registers and inputs are
 # proved over every combination of them.
 EXACT_SUPPORT = 24
+
+# Groups in a tile
+TILE_GROUPS = 9
+
+# Load estimate of a new net, and the most that a driver takes before it
+# gets a buffer, in fF: about a third of what keeps its slew within
+# 320 ps at SS, since the estimate counts a net's box and not its route.
+WIRE_FF_PER_UM = 0.2
+PIN_FF = 0.6
+DRIVE_LIMITS = [("BUFx4f", 24.0), ("BUFx2", 10.0), ("x", 4.0)]
+
+
+def drive_limit(master):
+    for stem, limit in DRIVE_LIMITS:
+        if stem in master:
+            return limit
+    return math.inf
 
 # Patterns on which a changed endpoint must differ from its old net before
 # that net may stand in for part of its cone
@@ -1254,8 +1304,7 @@ def run(arguments):
 
     # cones of the changed endpoints and the new registers, cut at every net
     # that the base already has
-    rewires, changed = find_rewires(base, new, base_check, new_check, reached, changed,
-                                    re.compile(r"spare_g\d+_"), None)
+    rewires, changed = find_rewires(base, new, reached, changed, re.compile(r"spare_g\d+_"))
     print(f"eco_cones: {len(rewires)} nets of the base rewired, {len(changed)} endpoints left for cones")
     blocked = set()
     for attempt in range(20):
@@ -1271,10 +1320,10 @@ def run(arguments):
     # each cluster of endpoints is mapped apart, with the spare masters
     # that its home holds
     clusters = []
-    for text in arguments.cluster + ["logic:.*::"]:
-        name, pattern, bars, home = text.split(":")
+    for text in arguments.cluster + ["logic:.*:::"]:
+        name, pattern, bars, home, period = text.split(":")
         clusters.append({"name": name, "pattern": re.compile(pattern), "bar": set(bars.split(",")) - {""},
-                         "home": home, "outputs": []})
+                         "home": home, "outputs": [], "period": float(period) if period else arguments.period})
     for endpoint, net in outputs:
         cluster = next(c for c in clusters if c["pattern"].fullmatch(endpoint))
         cluster["outputs"].append((endpoint, net))
@@ -1294,24 +1343,54 @@ def run(arguments):
         # them near the outputs. The new registers' outputs come at once.
         constraints = os.path.join(arguments.work, f"eco_patch_{cluster['name']}.sdc")
         with open(constraints, "w") as stream:
-            stream.write(f"create_clock -name eco -period {arguments.period}\n")
-            stream.write(f"set_input_delay {arguments.period / 3:.0f} -clock eco [all_inputs]\n")
+            period = cluster["period"]
+            stream.write(f"create_clock -name eco -period {period}\n")
+            stream.write(f"set_input_delay {period / 3:.0f} -clock eco [all_inputs]\n")
             if patch.early_names:
                 stream.write(f"set_input_delay 0 -clock eco [get_ports {{{' '.join(patch.early_names)}}}]\n")
             if patch.late_names:
-                stream.write(f"set_input_delay {arguments.period * 2 / 3:.0f} -clock eco "
+                stream.write(f"set_input_delay {period * 2 / 3:.0f} -clock eco "
                              f"[get_ports {{{' '.join(patch.late_names)}}}]\n")
             stream.write("set_output_delay 0 -clock eco [all_outputs]\n")
         logic_masters = sorted(master for master in masters
                                if cells[master]["sequential"] is None and master not in cluster["bar"])
-        command = arguments.map_command.format(input=source, output=mapped_path, masters=" ".join(logic_masters),
-                                               sdc=constraints, libs=" ".join(arguments.map_lib))
-        result = subprocess.run(command, shell=True, capture_output=True, text=True)
-        log = os.path.join(arguments.work, f"eco_patch_{cluster['name']}_map.log")
-        with open(log, "w") as stream:
-            stream.write(result.stdout + result.stderr)
-        if result.returncode != 0:
-            raise InputError(f"mapping of the patch failed ({command}); see {log}")
+
+        # A cluster at home in a tile is mapped again, with the masters that
+        # the tile lacks made dearer, until the tile holds the cells.
+        factors = {}
+        best = None
+        for attempt in range(8 if cluster["home"] == "tile" else 1):
+            folder = os.path.join(arguments.work, f"liberty_{cluster['name']}_{attempt}")
+            libraries = weighted_liberty(arguments.map_lib, set(masters), folder, arguments.weight, factors) \
+                if (arguments.weight or factors) else arguments.map_lib
+            command = arguments.map_command.format(input=source, output=mapped_path,
+                                                   masters=" ".join(logic_masters), sdc=constraints,
+                                                   libs=" ".join(libraries))
+            result = subprocess.run(command, shell=True, capture_output=True, text=True)
+            log = os.path.join(arguments.work, f"eco_patch_{cluster['name']}_map.log")
+            with open(log, "w") as stream:
+                stream.write(result.stdout + result.stderr)
+            if result.returncode != 0:
+                raise InputError(f"mapping of the patch failed ({command}); see {log}")
+            if cluster["home"] != "tile":
+                break
+            usage = defaultdict(int)
+            for master, _ in Netlist(mapped_path).instances.values():
+                usage[master] += 1
+            over = {master: count - PER_GROUP[master] * TILE_GROUPS for master, count in usage.items()
+                    if count > PER_GROUP[master] * TILE_GROUPS}
+            excess = sum(over.values())
+            if best is None or excess < best[0]:
+                best = (excess, open(mapped_path).read())
+            print(f"eco_cones: cluster {cluster['name']} mapping {attempt}: {sum(usage.values())} cells, "
+                  f"{excess} beyond the tile")
+            if not over:
+                break
+            for master in over:
+                factors[master] = factors.get(master, 1.0) * 1.6
+        if best is not None:
+            with open(mapped_path, "w") as stream:
+                stream.write(best[1])
         mapped = Netlist(mapped_path)
         alias = dict(mapped.aliases)
         prefix = cluster["name"] + ":"
@@ -1484,14 +1563,34 @@ def write_eco(arguments, base, new, patch, merged, changed, added, places, pins,
             return (flop_master, new_flops[key[1]]["clock"])
         return (gate_of[key[1]]["master"], None)
 
-    # scarce kinds pick first, each from the spares nearest its place
-    def scarcity(key):
-        return (len(free[pool_key(key)]), key)
+    # Cells are picked outward from the base's pins, each at the mean of the
+    # pins and picked cells that it joins, so that a chain of gates stays
+    # in few groups. Flops go first, since their clocks narrow the choice.
+    placed = set()
 
-    for key in sorted(objects, key=scarcity):
+    def known(key):
+        result = []
+        for local in nets_of[key]:
+            for other in net_terminals[local]:
+                if other[0] == "fixed":
+                    result.append(other[1])
+                elif other != key and other in placed:
+                    result.append(position[other])
+        return result
+
+    waiting = set(objects)
+    while waiting:
+        flops = [key for key in waiting if key[0] == "flop"]
+        pool_now = flops or list(waiting)
+        key = max(sorted(pool_now), key=lambda item: len(known(item)))
+        around = known(key)
+        target = (sum(p[0] for p in around) / len(around), sum(p[1] for p in around) / len(around)) \
+            if around else position[key]
         master, clock = pool_key(key)
-        assigned[key] = take(master, clock, position[key], key)
+        assigned[key] = take(master, clock, target, key)
         position[key] = assigned[key]["place"]
+        placed.add(key)
+        waiting.remove(key)
 
     # each object moves to the free spare nearest the mean of its neighbours
     # while that shortens its wires
@@ -1515,6 +1614,13 @@ def write_eco(arguments, base, new, patch, merged, changed, added, places, pins,
                 moved += 1
         if moved == 0:
             break
+    lengths = []
+    for terminals in net_terminals.values():
+        points = [place(terminal) for terminal in terminals]
+        lengths.append(max(p[0] for p in points) - min(p[0] for p in points)
+                       + max(p[1] for p in points) - min(p[1] for p in points))
+    print(f"eco_cones: {len(lengths)} nets of the patch, {sum(lengths):.0f} um of wire by their boxes, "
+          f"{sum(1 for length in lengths if length > 30.0)} longer than 30 um")
     spread = sorted(distance(assigned[key]["place"], centre) for key in objects)
     print(f"eco_cones: {len(objects)} spares picked, from the patch's centre {centre[0]:.1f} {centre[1]:.1f}: "
           f"median {spread[len(spread) // 2]:.1f} um, farthest {spread[-1]:.1f} um")
@@ -1575,10 +1681,12 @@ def write_eco(arguments, base, new, patch, merged, changed, added, places, pins,
     # buffer within the search radius goes without.
     sinks_of = defaultdict(list)
     driver_of = {}
+    driver_master = {}
     for spare, pin_nets, what in connections:
         for pin, net in pin_nets.items():
             if cells[spare["master"]]["pins"][pin]["direction"] == "output":
                 driver_of[net] = spare["place"]
+                driver_master[net] = spare["master"]
             else:
                 sinks_of[net].append(((spare["name"], pin), spare["place"]))
     for instance, pin, net in endpoints:
@@ -1609,7 +1717,20 @@ def write_eco(arguments, base, new, patch, merged, changed, added, places, pins,
         # An input port that the base leaves unread takes a buffer first,
         # wherever the nearest free one lies.
         port = net in base.driver and base.driver[net][0] == "port" and not base.loads.get(net)
-        crowded = net in driver_of and len(sinks) >= arguments.fanout
+
+        # A weak driver gets a buffer once its wire and pins pass its load.
+        points_all = [start] + [where for _, where in sinks]
+        span = max(p[0] for p in points_all) - min(p[0] for p in points_all) \
+            + max(p[1] for p in points_all) - min(p[1] for p in points_all)
+        load = span * WIRE_FF_PER_UM + len(sinks) * PIN_FF
+        if net in driver_of:
+            master = driver_master[net]
+        elif net in base.driver and base.driver[net][0] != "port":
+            master = base.kind[base.driver[net][0]][1]
+            load += len(base.loads.get(net, [])) * PIN_FF
+        else:
+            master = ""
+        crowded = load > drive_limit(master) or (net in driver_of and len(sinks) >= arguments.fanout)
         far = [(sink, where) for sink, where in sinks
                if port or crowded or distance(where, start) > arguments.near]
         if not far:
@@ -1624,7 +1745,8 @@ def write_eco(arguments, base, new, patch, merged, changed, added, places, pins,
             step += arguments.hop
         previous = net
         for index, point in enumerate(points):
-            buffer = take_buffer(point, math.inf if port and index == 0 else arguments.search)
+            radius = math.inf if port and index == 0 else arguments.search * (2 if crowded and index == 0 else 1)
+            buffer = take_buffer(point, radius)
             if buffer is None:
                 continue
             output = f"eco_rep_{len(repeaters)}"
