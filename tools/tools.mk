@@ -65,6 +65,6 @@ endef
 # Patch mapping for a metal-only change
 # ----------------------------------------------------------------------------
 
-# The ECO generator fills in {input}, {output}, {masters} and {sdc}.
+# The ECO generator fills in {input}, {output}, {masters}, {libs} and {sdc}.
 ECO_MAP_COMMAND = ECO_MAP_INPUT={input} ECO_MAP_OUTPUT={output} ECO_MAP_MASTERS='{masters}' \
-  ECO_MAP_SDC={sdc} ECO_MAP_LIBS='$(call vt_libraries,RVT)' $(SYNTH) tools/eco_map.tcl
+  ECO_MAP_SDC={sdc} ECO_MAP_LIBS='{libs}' $(SYNTH) tools/eco_map.tcl
