@@ -1682,11 +1682,13 @@ def write_eco(arguments, base, new, patch, merged, changed, added, places, pins,
     sinks_of = defaultdict(list)
     driver_of = {}
     driver_master = {}
+    driver_name = {}
     for spare, pin_nets, what in connections:
         for pin, net in pin_nets.items():
             if cells[spare["master"]]["pins"][pin]["direction"] == "output":
                 driver_of[net] = spare["place"]
                 driver_master[net] = spare["master"]
+                driver_name[net] = spare["name"]
             else:
                 sinks_of[net].append(((spare["name"], pin), spare["place"]))
     for instance, pin, net in endpoints:
@@ -1707,7 +1709,20 @@ def write_eco(arguments, base, new, patch, merged, changed, added, places, pins,
 
     rewired = {}
     repeaters = []
-    for net, sinks in sorted(sinks_of.items()):
+
+    def need(item):
+        net, sinks = item
+        start = driver_of.get(net) or (patch.place_of_net(net) if net in base.driver else None)
+        if start is None:
+            return (0.0, net)
+        points = [start] + [where for _, where in sinks]
+        span = max(p[0] for p in points) - min(p[0] for p in points) \
+            + max(p[1] for p in points) - min(p[1] for p in points)
+        master = driver_master.get(net, "")
+        return (-(span * WIRE_FF_PER_UM + len(sinks) * PIN_FF) / min(drive_limit(master), 100.0), net)
+
+    # the nets whose drivers are the most overloaded take the buffers first
+    for net, sinks in sorted(sinks_of.items(), key=need):
         if net in driver_of:
             start = driver_of[net]
         elif net in base.driver:
@@ -1747,6 +1762,10 @@ def write_eco(arguments, base, new, patch, merged, changed, added, places, pins,
         for index, point in enumerate(points):
             radius = math.inf if port and index == 0 else arguments.search * (2 if crowded and index == 0 else 1)
             buffer = take_buffer(point, radius)
+            # Outside the tile a weak driver looks farther for its buffer,
+            # while the tile keeps its short wires.
+            if buffer is None and crowded and index == 0 and group_of.get(driver_name.get(net)) not in tile_groups:
+                buffer = take_buffer(point, arguments.search * 4)
             if buffer is None:
                 continue
             output = f"eco_rep_{len(repeaters)}"
