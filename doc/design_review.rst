@@ -21,7 +21,10 @@ requirements and the plan alone. DR-26 to DR-31 came from a review of the
 spare-cell plan (specification sections 15 and 12.11), from the
 requirements and the plan alone. DR-32 was found when the lock check of
 continuous integration refused a change to the scan shift's locked
-script. Each fix is now part of the
+script. DR-33 to DR-40 came from a review of the metal-only read-error
+change (specification, sections 12.11, 15 and 15.6, and the interface's new
+register), from the requirements, the interface change and the plan alone.
+Each fix is now part of the
 Hawkshead-PoS specification and interface. Runs are named as the testbench
 names them, and a check marked planned does not exist yet.
 
@@ -389,6 +392,74 @@ The findings are listed below.
      - Scan shift of both levels (runs r31 and r32), and the floorplan
        check's chain count.
 
+   * - DR-33
+     - A read of 0x030 with a count of 5 keeps SLVERR, and a write to 0x030
+       gets SLVERR, if the change adds the field to the read mux only and
+       leaves the map limit behind ``rresp`` and ``bresp`` at 0x02C.
+     - High
+     - The read and write decodes both take 0x030 as known (section 15.6),
+       so a read answers OKAY and a write is ignored with OKAY.
+     - ``+test=lite`` (reads of 0x030 and 0x033 OKAY, 0x034 SLVERR, writes
+       to 0x030 OKAY and ignored), sign-off ``equiv`` and ``rtl``.
+   * - DR-34
+     - ``s_axil_wdata[2]`` was unread, so it has no port buffer. Its new
+       path to a spare flop on a ``lite_clk`` leaf can miss hold at FF by
+       10 to 25 ps, and the ECO stage had no hold step.
+     - Medium
+     - The unread input takes a spare buffer beside its pin first, which is
+       its port buffer. Hold at FF is judged by sign-off on the changed top.
+     - Sign-off ``slack`` and ``electrical`` (port buffers) of the top, and
+       flat timing (run r35).
+   * - DR-35
+     - rtl/ holds the changed RTL, so release 1.2's RTL is not in the
+       checkout as files.
+     - Medium
+     - The change's RTL is the product's, and the freeze stands at it.
+       ``eco/read_error.patch`` holds the change, ``make release-rtl``
+       takes it back out of a copy, and the base layers are synthesized
+       from that copy and checked byte for byte against the committed sums.
+     - ``make base``, ``make signoff`` from a clean checkout (run r37).
+   * - DR-36
+     - Section 15.4 let a register of another clock move a spare flop's
+       clock pin, which the frozen clock tree forbids, and only two spare
+       flops hang on ``lite_clk`` for the change's two Lite registers.
+     - Low
+     - A used spare flop keeps its leaf. The change takes the two
+       ``lite_clk`` flops (``spare_g008_flop0``, ``spare_g167_flop0``), and a
+       change that needs more flops of a clock than hang in reach is not a
+       metal-only change.
+     - Sign-off ``frozen`` (clock tree) and the spare report's used cells.
+   * - DR-37
+     - The generator stops on a register of the base that the new netlist
+       lacks, and the 460 spare flops are such registers.
+     - Low
+     - The spare prefix is set aside, and any other missing register stops
+       the script.
+     - ``make test-eco-file`` (a register renamed in the new netlist).
+   * - DR-38
+     - 453 ps over 191.6 um is 2.36 ps per um, not 1.9, and the 60 um
+       repeater rule of the change was not the 36 um hop that was timed.
+     - Low
+     - The figure is corrected in section 12.11. The change's nets are
+       judged by sign-off's timing on the routed top.
+     - Sign-off ``slack`` of the top (run r35).
+   * - DR-39
+     - A gate between the south band's R registers and the north tile
+       placed at the mean of its neighbours lands over the slice row, with
+       two long base branches.
+     - Low
+     - The event is registered where the counter stands, and long nets get
+       spare repeaters, a buffer beside a weak driver first.
+     - Sign-off ``slack`` and ``electrical`` of the top.
+   * - DR-40
+     - Equivalence proves only that the netlist equals the changed RTL, so
+       an RTL that clears on ``wdata[2]`` without ``wstrb[0]``, or counts
+       one of two failing beats, passes every layout check.
+     - Medium
+     - The bench covers the change (section 14.2 and section 3 below).
+     - ``+test=lite``, ``+test=reset_core``, ``+test=reset_lite`` and the
+       random runs, with coverage and mutants at the top.
+
 2 Model counterexamples
 =======================
 
@@ -458,3 +529,43 @@ rule that they guard. Each is a directed case of the bench run named.
        reaches ``m_axi`` until that write has dispatched.
      - Epoch hold at the crossbar
      - ``+test=barrier``.
+
+3 Testbench changes of release 1.3
+==================================
+
+The testbench grew for the read-error register. Every earlier run, check
+and directed case stays. The files and the expectations that the change of
+function altered are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - File
+     - Change
+     - Reason
+   * - ``tb/mem_ctrl_model.sv``
+     - SLVERR and DECERR are drawn for each beat, not for each read, and
+       counted. Runs 10 and 11 therefore follow another random sequence.
+     - A read with one failing beat is a case of its own.
+   * - ``tb/pos_request.svh``
+     - The memory response and handshake time are kept for each half.
+     - The ingress ``rresp`` is judged by half (interface, section 3.2).
+   * - ``tb/pos_ref_model.svh``
+     - The failing beats' handshakes, the clears of bit 2, and the lowest
+       and highest count that a read can see are kept. Each read of ERROR
+       and READ_ERROR_COUNT is judged against them.
+     - ERROR bit 2 and READ_ERROR_COUNT are new.
+   * - ``tb/axil_master.sv``
+     - Every answered read goes to the model, and clears of bit 2 are noted.
+     - The model judges each read.
+   * - ``tb/hawkshead_tb_pkg.sv``
+     - The register offset, the three-cycle lag and the saturation value.
+     - New register.
+   * - ``tb/tb_hawkshead.sv``
+     - 0x030 left the unmapped offsets of the lite run (now 0x034 and
+       0x03C). ERROR bit 2 is judged by the model's window instead of being
+       compared with 0. The ingress ``rresp`` is judged by half. The new
+       directed cases are in the lite, reset_core and reset_lite runs.
+     - A read of 0x030 now answers OKAY, bit 2 reads 1 after read errors,
+       and single failing beats now occur.

@@ -377,10 +377,19 @@ resizes no cell, so the base layers and the fill stay as they are. A spare
 flop is already clocked from a leaf of its clock (``core_clk`` in the
 slice; ``core_clk``, ``lite_clk`` or ``pt_clk`` at the top) and stitched
 into that clock's chain, so the change joins only its ``D`` and ``QN`` and
-the flop stays under scan test. A change that
-needs the flop on another clock moves its clock pin to a leaf of that
-clock and its chain link to that clock's chain, in metal, and the scan
-shift simulation then checks the changed chains.
+the flop stays under scan test. A used flop keeps its leaf, so a change that needs more flops of one
+clock than hang within its reach is not a metal-only change (release 1.3
+took both of the two that hang on ``lite_clk``).
+
+Release 1.3 is such a change at the top. It adds ERROR bit 2 and the
+register READ_ERROR_COUNT at offset 0x030 (Hawkshead-PoS interface, sections
+5.4, 6.2 and 6.3), built from the top's spare cells and new wiring on release
+1.2's base layers (specification, section 15.6). The top's pins, outline,
+cells and clock tree are those of release 1.2, and ``s_axil_wdata[2]``,
+which release 1.2 left unread, now has a load, a spare buffer beside its
+pin. The slice is release 1.2's layout, and its LEF, Liberty views, SDC
+views and GDS are unchanged. A system that integrated release 1.2 takes the
+top's new GDS, netlist and extraction and needs no other change.
 
 A change inside ``pos_slice`` changes the partition, so all four instances
 ``u_slice0`` to ``u_slice3`` change alike, and the slice's LEF, timing

@@ -1056,7 +1056,7 @@ The counter's enable comes from a register of the level through the
 lies. From the slice's register farthest from the allocate tile
 (191.6 um), seven hops arrived at 453 ps with +719 ps of slack. At the
 top, 14 hops over 348 um arrived at 700 ps with +471 ps (run r31). That
-is about 1.9 ps per um in the slice and 2.0 at the top, so the counter's reach is set
+is about 2.4 ps per um in the slice and 2.0 at the top, so the counter's reach is set
 at 200 um, where an event net that arrives by about 700 ps keeps the
 floor. The count leaves the tile from its flops and reaches the logic that
 reads it in about the same time.
@@ -1402,12 +1402,11 @@ Hold cells, spare flops hung               131               1,495
 A change that uses a spare flop joins its ``D`` and ``QN`` to the change's
 nets and keeps its clock, scan enable and chain link, so the flop and the
 logic in front of it stay under scan test. ``QN`` then feeds both the
-change and the next flop's ``SI``. A change whose register belongs to
-another clock moves the flop's clock pin to the nearest leaf of that clock
-in metal, joins its chain neighbours to each other, and stitches it into
-that clock's chain between two flops of that leaf. The scan shift
-simulation takes each chain's length and parity from the netlist, so it
-checks the changed chains without a change of its own.
+change and the next flop's ``SI``. A used flop keeps the leaf where it hangs, since the clock tree is part of
+the base, so a change that needs more flops of one clock than hang within
+reach is not a metal-only change. The scan shift simulation takes each
+chain's length and parity from the netlist, so it checks the chains of a
+change without a change of its own.
 
 15.5 Metal-only changes
 -----------------------
