@@ -482,8 +482,10 @@ base-sums: $(foreach level,$(LEVELS),base-sums-$(level))
 
 # Every level from its RTL to GDS with its views, the sign-off command on
 # each, then the hand-off views, the project's own scripts and the start of
-# a metal-only change against its sums. Each level runs in a make
-# of its own, so that the top reads the slice's views as they are then.
+# a metal-only change against its sums. The top's final layout is the
+# change of release 1.3 on release 1.2's base, so its stage builds the base
+# first. Each level runs in a make of its own, so that the top reads the
+# slice's views as they are then.
 signoff:
 	$(MAKE) final-pos_slice abstract-pos_slice views-pos_slice
 	$(MAKE) signoff-pos_slice
@@ -495,7 +497,7 @@ signoff:
 # The project's own scripts on the final layouts and netlists, and the
 # slice's timing models against flat timing
 signoff-scripts: scan-shift four-state flat-timing model-compare cells check-routed-pos_slice \
-    check-routed-hawkshead_pos
+    check-routed-hawkshead_pos eco-file test-eco-file
 
 .PHONY: signoff signoff-scripts
 

@@ -1445,7 +1445,9 @@ fixed thread count.
 
 1. Synthesis of the changed RTL, with the operators that it shares with
    release 1.2 built as they were (``build/hawkshead_pos/eco/synth``).
-   This netlist is sign-off's ``synth`` for ``equiv``.
+   This netlist is sign-off's ``synth`` for ``equiv``. The RTL decodes the
+   added read and write fields after release 1.2's map, so that the old
+   decode stays a net of this netlist.
 2. ``flow/scripts/eco_cones.py`` compares the new netlist with the routed
    base by register name. Each register's D function, each macro input and
    each output is simulated in both netlists on 65,536 patterns, from the
@@ -1454,32 +1456,52 @@ fixed thread count.
    register that only the new netlist has, and every register that new
    registers reach through logic are changed. A register of the base that
    the new netlist lacks stops the script.
-3. The fan-in cone of each changed register is taken from the new netlist
-   and cut at every net whose values equal, or are the inverse of, a net of
-   the base. Where the register exists in the base, a net of the cone is
-   also cut where the base's old D net can take its place without changing
-   the register's values. A second, independent set of patterns checks
-   every cut, and a refuted cut is dropped and the cones are taken again.
+3. A net of the base whose loads can all move to one net of the new
+   netlist is rewired where the move is proved, endpoint by endpoint, over
+   every combination of the registers and inputs behind it. The write
+   decode's change is one such net, and six registers take it.
+4. The fan-in cone of each other changed register is taken from the new
+   netlist and cut at every net whose values equal, or are the inverse of,
+   a net of the base. Registers, inputs and macro outputs are the base's by
+   name. Where the register exists in the base and the patterns show its
+   change, a net of the cone is also cut where the base's old D net can take
+   its place. Every cut with at most 24 registers and inputs behind it is
+   proved over every combination of them, the others on a second set of
+   patterns, and a refuted cut is dropped and the cones are taken again.
    Nets that the new registers reach are never cut.
-4. The cones are mapped onto the spare groups' logic masters by synthesis
-   (``tools/eco_map.tcl``) at a period of 450 ps. The counter and its
-   event register are mapped apart and placed in the tile of nine groups
-   nearest them (section 15.3).
-5. The other cells take their places from the mean of their neighbours,
-   and each takes the free spare of its master nearest to that place,
-   scarce masters first. The new registers take spare flops of their own
-   clock, which stay on the leaves where they hang. A net whose loads lie
-   more than 12 um from its driver gets a spare buffer within 10 um of the
-   driver, and one more every 60 um on the way.
-6. The script writes ``eco/hawkshead_pos.eco``: each spare used, with its
-   master and its pins' nets, and each existing pin that moves. The
-   committed file must equal the one written again (``make eco-file``).
-7. ``flow/scripts/eco_apply.tcl`` makes the connections on the base
+5. The cones are mapped onto the spare groups' logic masters by synthesis
+   (``tools/eco_map.tcl``) at a period of 450 ps, with the base's nets a
+   third of the period late and an old D net two thirds. The counter and
+   its event register are mapped apart at 300 ps, again with the masters
+   that the Lite tile lacks made dearer, until the tile holds them.
+6. The counter takes the Lite tile's cells. The other cells are picked
+   outward from the base's pins, each at the mean of the pins and picked
+   cells that it joins, and take the free spare of their master nearest to
+   it. The new registers take spare flops of their own clock, which stay on
+   the leaves where they hang. A net whose estimated load passes its
+   driver's limit (4 fF for a group's gate, 10 fF for ``BUFx2``) gets a spare
+   buffer beside the driver, the most overloaded first, and one more every
+   60 um on the way to far loads.
+7. The script writes ``eco/hawkshead_pos.eco``: each spare used, with its
+   master and its pins' nets, and each existing pin that moves. It then
+   applies the file to the base netlist and simulates the result against
+   the new netlist on a third set of patterns, and stops at any endpoint
+   that differs. The committed file must equal the one written again
+   (``make eco-file``).
+8. ``flow/scripts/eco_apply.tcl`` makes the connections on the base
    database, removes the wiring of every net whose pins changed, and routes
    those nets by incremental global routing and detailed routing. It stops
-   if any cell moved, changed or went missing. The result is
-   ``6_1_fill.odb`` of the flow variant ``eco``, which the flow's final
-   report and GDS merge finish as for the base.
+   if any cell moved, changed or went missing, or if a net other than the
+   change's own is missing. The result is ``6_1_fill.odb`` of the flow
+   variant ``eco``, which the flow's final report and GDS merge finish as
+   for the base.
+
+After a change, the spare report lists the groups and cells that the
+change used, and fails on a used gate with an input still on its tie net,
+as well as on a spare that is not the plan's. The reach of each kind is
+judged on the spares left. A kind that the change has left beyond its
+reach somewhere is marked SPENT, with the share of logic cells that keep
+it, and does not fail, since the change spent those spares by design.
 
 Sign-off's ``frozen`` check holds the final top to the base's DEF with the
 base layers, pins, outline and clock tree kept and the supply layers M8 and

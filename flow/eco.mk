@@ -126,3 +126,43 @@ eco-picture: $(ECO_PICTURE)
 	  doc/images/hawkshead_pos_eco.png
 
 .PHONY: eco-picture
+
+# ----------------------------------------------------------------------------
+# The change's paths against the base's
+# ----------------------------------------------------------------------------
+
+# Setup at SS at every endpoint that the change joins, on the base and on
+# the change, each extracted by sign-off's extraction, for the comparison
+# with the plan's reach (specification, section 15.6).
+ECO_PATHS_DIR := build/hawkshead_pos/eco/paths
+
+# Registers of the base whose D pin moves, and the spare flops that take
+# the new registers, which have no path in the base
+$(ECO_PATHS_DIR)/endpoints.txt: $(ECO_FILE) $(FLOW_DIR)/eco.mk
+	mkdir -p $(@D)
+	awk '$$1 == "connect" && $$3 == "D" { gsub(/\\/, "", $$2); print $$2 "/" $$3 }' $(ECO_FILE) \
+	  | sort -u > $(@D)/base_endpoints.txt
+	{ cat $(@D)/base_endpoints.txt; awk '$$1 == "spare" && /# register / { print $$2 "/D" }' $(ECO_FILE); } \
+	  | sort -u > $@
+
+# $(call eco_paths,NAME,DEF,ENDPOINTS)
+define eco_paths
+	$(call layout_script,$(ECO_LEVEL),$(FLOW_DIR)/scripts/extract.tcl) OPENROAD_EXE=$(SIGNOFF_EXTRACTOR) \
+	  EXTRACT_DEF=$(abspath $(2)) EXTRACT_SPEF=$(CURDIR)/$(ECO_PATHS_DIR)/$(1).spef RUN_LOG_NAME_STEM=eco_paths_extract_$(1)
+	SIGNOFF_ROLE=slow $(call layout_script,$(ECO_LEVEL),$(FLOW_DIR)/scripts/eco_paths.tcl) OPENROAD_EXE=$(SIGNOFF_TIMER) \
+	  PATHS_DEF=$(abspath $(2)) PATHS_SPEF=$(CURDIR)/$(ECO_PATHS_DIR)/$(1).spef \
+	  PATHS_SDC=$(abspath $(hawkshead_pos_SDC)) PATHS_ENDPOINTS=$(CURDIR)/$(ECO_PATHS_DIR)/$(3) \
+	  PATHS_OUT=$(CURDIR)/$(ECO_PATHS_DIR)/$(1).txt RUN_LOG_NAME_STEM=eco_paths_$(1)
+endef
+
+$(ECO_PATHS_DIR)/compare.txt: $(ECO_PATHS_DIR)/endpoints.txt $(ECO_RESULTS)/6_final.gds $(FLOW_DIR)/scripts/eco_paths.tcl
+	$(call eco_paths,eco,$(ECO_RESULTS)/6_final.def,endpoints.txt)
+	$(call eco_paths,base,build/base/$(ECO_LEVEL)/$(ECO_LEVEL).def,base_endpoints.txt)
+	join -a 1 <(sort $(ECO_PATHS_DIR)/eco.txt) <(sort $(ECO_PATHS_DIR)/base.txt) \
+	  | awk '{ added = (NF == 5) ? sprintf("%.1f", $$2 - $$4) : "--"; \
+	           print $$1, $$3, (NF == 5) ? $$5 : "--", added }' > $@
+	cat $@
+
+eco-compare: $(ECO_PATHS_DIR)/compare.txt
+
+.PHONY: eco-compare

@@ -5,16 +5,16 @@ hawkshead_pos,bench_requests_per_kcycle,1000
 hawkshead_pos,cell_area_um2,7471.33
 hawkshead_pos,core_area_um2,114315
 hawkshead_pos,die_area_um2,115823
-hawkshead_pos,excepted_endpoints,4434
+hawkshead_pos,excepted_endpoints,4514
 hawkshead_pos,exceptions,16
-hawkshead_pos,hold_slack_ns,0.007058
+hawkshead_pos,hold_slack_ns,0.006999
 hawkshead_pos,max_delays_ns,14.75
 hawkshead_pos,period_ns,1.25
-hawkshead_pos,power_mw,206.745
-hawkshead_pos,setup_slack_ns,0.119218
-hawkshead_pos,synth_cells,30097
-hawkshead_pos,timed_endpoints,52104
-hawkshead_pos,wire_length_um,1.12468e+06
+hawkshead_pos,power_mw,206.766
+hawkshead_pos,setup_slack_ns,0.062647
+hawkshead_pos,synth_cells,30207
+hawkshead_pos,timed_endpoints,52147
+hawkshead_pos,wire_length_um,1.13533e+06
 pos_slice,bench_cycles,12599
 pos_slice,bench_first_dispatch_cycles,8
 pos_slice,bench_requests_per_kcycle,1000
