@@ -1509,3 +1509,11 @@ M9 and their vias unchanged. ``equiv`` compares the final netlist with the
 changed RTL's netlist and ``rtl`` with the changed RTL. The slice keeps
 release 1.2's layout, and its sign-off holds its netlist, ports and clock
 tree to release 1.2's netlist.
+
+Measured against section 12.11 (run r35), the counter held to the plan: it
+sits in the Lite tile and keeps +255.7 ps to +413.8 ps, and the event,
+registered after 215 um of hops, keeps +689.4 ps. The read-data and write
+decode paths added 217 to 627 ps, above the 264 ps that the reach table
+gives a one-group change at 24 um, because the change took 346 spares in
+38 groups around the Lite registers. They kept the floor, the worst at
++62.6 ps, since they had 650 to 800 ps before.

@@ -118,6 +118,51 @@ The spare report lists them. Of the spares left, the one-group kinds
 still reach 92.5% of the logic cells within 24 um, the counter 99.7%
 within 200 um and the buffer fix 70.2%, against 100% before.
 
+Against the plan
+================
+
+``make eco-compare`` times every register whose D pin the change moves,
+and every spare flop that it takes, at SS on sign-off's extraction of the
+base and of the change. The six registers behind the moved write-decode
+net are not in the list. The plan's figures are those of specification
+section 12.11. The lines below are from ``build/hawkshead_pos/eco/paths/
+compare.txt`` (slack after, slack before, added delay, in ps).
+
+.. code-block:: text
+
+   u_lite_slave.rdata_q[14]$_DFFE_PP_/D 62.6 658.1 589.2
+   u_lite_slave.rdata_q[2]$_DFFE_PP_/D 140.5 773.7 627.1
+   u_lite_slave.bresp_q[1]$_DFFE_PP_/D 87.0 699.7 611.0
+   spare_g003_flop0/D 255.7 -- --
+   spare_g000_flop0/D 689.4 -- --
+
+========================================  ==================  =======================
+Paths                                     Plan                Measured
+========================================  ==================  =======================
+read-data bit-slices, 16 registers        one group at 24 um  added 249 to 627 ps,
+                                          adds at most 264    median 352 ps, slack
+                                          ps                  +62.6 ps at the least
+write decode and response, 4 registers    same                added 217 to 611 ps,
+                                                              slack +87.0 ps at least
+counter in the Lite tile, 16 flops        +632 ps at the top  +255.7 to +413.8 ps
+registered event, 215 um from the         +471 ps over 348    +689.4 ps
+memory port's R registers                 um
+========================================  ==================  =======================
+
+The plan held for the counter and its event, whose paths keep far more than
+the +62.5-ps floor, and the counter sits in the tile as planned. The counter
+keeps less than the plan's +632 ps because its clear comes from the base's
+reset tree at about 450 ps and the saturation adds a level. The read-data
+bit-slices did not hold to the one-group figures: they added up to 627 ps
+against the plan's 264 ps at 24 um, since the change took 346 spares in 38
+groups, two thirds of the groups within 60 um of the Lite registers, and
+its cells lie 20 to 40 um apart with spare buffers between them. Those
+paths had 650 to 800 ps before the change, so the worst of them still
+keeps the floor, by 0.1 ps. The plan's reach table holds for one change of
+one group. A change of this size near one unit needs the paths' slack as
+well as the groups, and the plan's tile at the Lite registers served the
+counter alone.
+
 Not done here: the change uses two thirds of the groups within 60 um of
 the Lite registers, so a later change there needs the base layers or the
 other tiles.
