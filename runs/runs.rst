@@ -72,6 +72,10 @@ r33  SDC views as sign-off's     flat       +104.2      0    +7.05      --      
                                  timing                                                114,315
 r34  release 1.2, make signoff   sign-off   +93.9 /     0    +7.1 /     0         0 /  16,460 /
                                             +119.2           +7.1                 0    114,315
+r35  read-error change in metal  sign-off   -- /        0    -- /       0         -- /  -- /
+     only (top)                  checks     +62.6            +7.0                 --   114,315
+r36  release runs of 1.3         sign-off   +93.9 /     0    +7.1 /     0         0 /  16,460 /
+                                            +62.6            +7.0                 0    114,315
 ===  ==========================  =========  ==========  ===  =========  ========  ===  ================
 
 Where two figures stand in one cell, the first is ``pos_slice`` and the
@@ -132,3 +136,5 @@ figures that later runs are compared with.
 * r32: record and release runs of 1.2 with its spare flops on the tree (r32_release.rst)
 * r33: SDC views resolved as sign-off resolves them, and flat hold (r33_sdc_view_reference.rst)
 * r34: release runs of 1.2 and make signoff from a clean checkout (r34_release.rst)
+* r35: read-error change of release 1.3 in metal only, from the first ECO file to sign-off's timing, frozen and equivalence passing (r35_read_error_eco.rst)
+* r36: release runs of 1.3 (r36_release.rst)
