@@ -408,8 +408,8 @@ The findings are listed below.
      - Medium
      - The unread input takes a spare buffer beside its pin first, which is
        its port buffer. Hold at FF is judged by sign-off on the changed top.
-     - Sign-off ``slack`` and ``electrical`` (port buffers) of the top, and
-       flat timing (run r35).
+     - Sign-off ``slack`` and ``electrical`` (port buffers) of the top (run
+       r36), and flat timing (run r37).
    * - DR-35
      - rtl/ holds the changed RTL, so release 1.2's RTL is not in the
        checkout as files.
@@ -442,7 +442,8 @@ The findings are listed below.
      - Low
      - The figure is corrected in section 12.11. The change's nets are
        judged by sign-off's timing on the routed top.
-     - Sign-off ``slack`` of the top (run r35).
+     - Sign-off ``slack`` of the top (run r36) and ``make eco-compare``
+       (run r35).
    * - DR-39
      - A gate between the south band's R registers and the north tile
        placed at the mean of its neighbours lands over the slice row, with
