@@ -482,12 +482,14 @@ base-sums: $(foreach level,$(LEVELS),base-sums-$(level))
 
 # Every level from its RTL to GDS with its views, the sign-off command on
 # each, then the hand-off views, the project's own scripts and the start of
-# a metal-only change against its sums. The top's final layout is the
+# a metal-only change against its sums. The slice's base is copied and
+# checked ahead of its sign-off, whose frozen check starts from it. The
+# top's final layout is the
 # change of release 1.3 on release 1.2's base, so its stage builds the base
 # first. Each level runs in a make of its own, so that the top reads the
 # slice's views as they are then.
 signoff:
-	$(MAKE) final-pos_slice abstract-pos_slice views-pos_slice
+	$(MAKE) final-pos_slice abstract-pos_slice views-pos_slice base-pos_slice
 	$(MAKE) signoff-pos_slice
 	$(MAKE) final-hawkshead_pos abstract-hawkshead_pos views-hawkshead_pos bumps
 	$(MAKE) signoff-hawkshead_pos
