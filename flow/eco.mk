@@ -116,7 +116,7 @@ $(ECO_PICTURE): $(ECO_RESULTS)/6_final.gds $(FLOW_DIR)/scripts/eco_image.tcl
 	QT_QPA_PLATFORM=offscreen $(ECO_LAYOUT) OPENROAD_EXE=$(shell command -v openroad) \
 	  run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_image.tcl RUN_LOG_NAME_STEM=eco_image ECO_FILE=$(CURDIR)/$(ECO_FILE)
 	cd $(@D) && convert $(ECO_LEVEL)_eco_only.png $(ECO_LEVEL)_eco_empty.png -compose difference -composite \
-	  -colorspace gray -threshold 8% -morphology Dilate Disk:2 $(ECO_LEVEL)_eco_mask.png
+	  -colorspace gray -threshold 2% -morphology Dilate Disk:3 $(ECO_LEVEL)_eco_mask.png
 	cd $(@D) && convert $(ECO_LEVEL)_eco_cells.png \( +clone -fill '#ff2020' -colorize 100 \) \
 	  $(ECO_LEVEL)_eco_mask.png -composite $(ECO_LEVEL)_eco.png
 

@@ -114,6 +114,23 @@ inv         66
 buf         105
 ==========  =====
 
+The masks that changed are the metal layers M1 to M7 and the vias V1 to
+V6. The table below counts the nets whose wiring differs from the base's
+on each, from the two DEF files. The supply layers M8 and M9, the vias V7
+and V8 and every base layer are unchanged, as ``frozen`` found.
+
+=====  ====  ==========
+Layer  Nets  Via layer
+=====  ====  ==========
+M1     486   V1: 486
+M2     584   V2: 554
+M3     575   V3: 443
+M4     478   V4: 345
+M5     354   V5: 231
+M6     238   V6: 118
+M7     119   --
+=====  ====  ==========
+
 The spare report lists them. Of the spares left, the one-group kinds
 still reach 92.5% of the logic cells within 24 um, the counter 99.7%
 within 200 um and the buffer fix 70.2%, against 100% before.
