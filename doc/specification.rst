@@ -1174,10 +1174,12 @@ placement checks on the placed slice also run in continuous integration.
 14.4 RTL freeze
 ---------------
 
-The RTL is frozen at commit 1bc76e2, the last change to rtl/, which the first
-whole sign-off runs of both levels did not ask to change. From freeze on, an
-RTL change needs a reason from a report, a review or a failing test, and
-line and branch coverage run in continuous integration with the bench.
+The RTL is frozen at commit 6541b23, the last change to rtl/, which adds
+the read-error register of release 1.3 (section 15.6). Release 1.2's RTL
+was frozen at commit 1bc76e2 and is rebuilt from rtl/ by ``make
+release-rtl``. From freeze on, an RTL change needs a reason from a report,
+a review or a failing test, and line and branch coverage run in continuous
+integration with the bench.
 
 15 Spare cells
 ==============
