@@ -38,7 +38,13 @@ minutes at 8 jobs beside the clean checkout's layout (run r37):
    SIGNOFF PASS hawkshead_pos: 32 passed; not applicable: antenna, faults
 
 The slice's release run was taken again after the top's, on the committed
-views of this release: @SLICE_RELEASE@
+views of this release, and passed 31 checks, with ``antenna``, ``levels``
+and ``faults`` not applicable, in 20 minutes at 4 jobs:
+
+.. code-block:: text
+
+   PASS  frozen       3 of 3 items passed
+   SIGNOFF PASS pos_slice: 31 passed; not applicable: antenna, levels, faults
 
 The main figures of the top before and after the change are listed below.
 The workload power is the ``power`` check's, at TT on the workload run.
@@ -60,6 +66,13 @@ The setup figure is the read-data bit-slice of ``rdata_q[14]``, whose path
 from the WRITES counter to the Lite read register gained 589 ps through the
 change's spares (run r35). The workload reads the counter rarely and the
 count stays at 0 without read errors, so the change adds 0.02 mW.
+
+Flat timing of the top with the slices' netlists and sign-off's
+extraction (``make flat-timing``) read setup +62.61 ps at SS and hold
++6.97 ps at FF in functional mode, and the slice's timing views read up to
++1.53 ps optimistic for setup (FF ``stat_output``) and +0.44 ps for hold
+(SS ``req_output``) against it (``make model-compare``), against +1.52 ps
+and +0.42 ps in release 1.2.
 
 Not run here: mutant draws aimed at the new logic. The release draws fell on
 none of its lines.
