@@ -76,6 +76,8 @@ r35  read-error change in metal  sign-off   -- /        0    -- /       0       
      only (top)                  checks     +62.6            +7.0                 --   114,315
 r36  release runs of 1.3         sign-off   +93.9 /     0    +7.1 /     0         0 /  16,460 /
                                             +62.6            +7.0                 0    114,315
+r37  release 1.3, make signoff   sign-off   +93.9 /     0    +7.1 /     0         0 /  16,460 /
+                                            +62.6            +7.0                 0    114,315
 ===  ==========================  =========  ==========  ===  =========  ========  ===  ================
 
 Where two figures stand in one cell, the first is ``pos_slice`` and the
@@ -138,3 +140,4 @@ figures that later runs are compared with.
 * r34: release runs of 1.2 and make signoff from a clean checkout (r34_release.rst)
 * r35: read-error change of release 1.3 in metal only, from the first ECO file to sign-off's timing, frozen and equivalence passing (r35_read_error_eco.rst)
 * r36: release runs of 1.3 (r36_release.rst)
+* r37: make signoff of release 1.3 from a clean checkout (r37_make_signoff.rst)
