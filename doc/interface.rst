@@ -254,7 +254,8 @@ beat. Such a burst is answered as follows:
   ``rlast`` on the last beat, in the read order of its port.
 * A write has its W beats accepted and discarded up to the beat with
   ``wlast``, and then gets ``bresp`` SLVERR, in the write order of its port.
-* ERROR bit 1 is set before the burst's response is given.
+* ERROR bit 1 is set before the first beat of the burst's response is
+  presented.
 
 An illegal burst is not counted by the READS and WRITES counters, and a
 barrier does not wait for it (section 5.3).
@@ -298,11 +299,11 @@ the slot back when its B enters the B output register of its port, so the
 slot can be taken again while that B waits for ``bready``.
 
 A tracker entry is held from the request's arrival in its slice until the
-slice has retired it, some cycles after its completion at the memory
-controller. A write-buffer line is held until both halves of the write have
-been read out for the memory port. A slice that has no free tracker entry or
-no free write-buffer line takes no request of either kind, so a full write
-buffer also holds the reads to that slice. A request that waits for its slice
+slice has retired it, within the bound of section 5.4 after its completion
+at the memory controller. A write-buffer line is held until both halves of
+the write have been read out for the memory port. A slice that has no free
+tracker entry or no free write-buffer line takes no request of either kind,
+so a full write buffer also holds the reads to that slice. A request that waits for its slice
 holds the later requests of the same channel of its port.
 
 4 Memory-controller port
@@ -499,10 +500,14 @@ and it has been dispatched. Illegal bursts belong to no epoch, so a barrier
 never waits for them, but an illegal burst behind a held request of its port
 and channel waits behind it.
 
-The block keeps at most four epochs, the current one included. A barrier
-write made while four epochs are kept gets its B only once the oldest epoch
-has drained. While the Lite write waits, Lite reads are still answered.
-STATUS (section 6.3) shows the epochs that are still draining.
+The block keeps at most four epochs, the current one included. Every closed
+epoch, empty or not, is kept until every older epoch has drained. An epoch
+has drained no later than three ``core_clk`` cycles after the latest of the B
+of the barrier that closed it, the ``m_axi_`` handshake of its last request
+and the draining of the epoch before it. A barrier write made while four
+epochs are kept gets its B only once the oldest epoch has drained. While the
+Lite write waits, Lite reads are still answered. STATUS (section 6.3) shows
+the closed epochs that are kept.
 
 5.4 Memory errors
 -----------------
@@ -513,8 +518,9 @@ the byte address of the first such write into ERROR_ADDR_LO and
 ERROR_ADDR_HI, and counts the write in ERROR_COUNT. The write's line is
 retired as after an OKAY, so later requests of the line go on.
 
-A failing write is counted when its slice retires it, some cycles after its
-B. Each slice retires its completions in an order of its own, and the slices
+A failing write is counted when its slice retires it, within 16 ``core_clk``
+cycles of its B while the slice has no other request or completion in hand.
+Each slice retires its completions in an order of its own, and the slices
 retire independently, so the first failing write is the first one counted,
 which need not be the one with the first failing B on ``m_axi_``. When a
 second failing B arrives before the first failing write has been counted,
@@ -540,10 +546,11 @@ of its register in some cycle between its AR handshake and its R handshake.
 A write takes effect in some cycle between its handshake (the later of AW
 and W) and its B.
 
-Writes to BARRIER, writes to CONTROL that set bit 1, and writes to ERROR that
-clear a bit are commands to the core domain. Their B is given once the core
-has carried out the command. A read whose AR handshake follows the B of a
-write therefore sees its effect, and a read that overlaps a write to the same
+Writes to BARRIER, writes to CONTROL that set bit 1, and writes to ERROR with
+``wstrb[0]`` set and a 1 in any of bits 2:0, whether or not that bit is set,
+are commands to the core domain. Their B is given once the core has carried
+out the command. A read whose AR handshake follows the B of a write
+therefore sees its effect, and a read that overlaps a write to the same
 register returns the value from before or after the write. A write to an
 offset outside the map is ignored and answered with SLVERR. A read of such an
 offset returns 0 with SLVERR. A write to a read-only register is ignored and
@@ -603,10 +610,10 @@ ignore writes.
        Reads 0.
    * - STATUS
      - 0
-     - 1 while one or more closed epochs are still draining.
+     - 1 while one or more closed epochs are kept (section 5.3).
    * - STATUS
      - 3:1
-     - Number of closed epochs still draining, 0 to 3.
+     - Number of closed epochs kept, 0 to 3.
    * - STATUS
      - 8
      - 1 while the core is in reset or a slice is clearing its table.
@@ -648,10 +655,11 @@ ignore writes.
    * - HITS
      - 31:0
      - Requests that found an older request of their line still held in the
-       slice. A slice holds a line until some cycles after the last of its
-       requests has completed at the memory controller. A request that parks
-       is counted only if it finds its line held when it leaves the park
-       queue. The count wraps. It stays 0 while all lines in flight differ.
+       slice. A slice holds a line until at most 16 ``core_clk`` cycles
+       after the last of its requests has completed, while the slice has no
+       other request or completion in hand. A request that parks is counted
+       only if it finds its line held when it leaves the park queue. The
+       count wraps. It stays 0 while all lines in flight differ.
    * - PARKS
      - 31:0
      - Requests placed in a park queue, counted each time a request is placed
@@ -694,11 +702,11 @@ the block. The table below gives the outcome in each case.
        write's handshake is cleared. For the beats in between the outcome is
        free. ERROR bit 2 and READ_ERROR_COUNT always agree.
    * - An ERROR write that clears bit 1, and illegal bursts
-     - An illegal burst sets bit 1 between its ingress handshake and its
-       response. A burst whose response came before the handshake of the
-       ERROR write is cleared, and a burst whose ingress handshake follows the
-       B of the ERROR write sets the bit again. For the others the outcome is
-       free.
+     - An illegal burst sets bit 1 between its ingress handshake and the
+       first presentation of its response. A burst whose response came
+       before the handshake of the ERROR write is cleared, and a burst whose
+       ingress handshake follows the B of the ERROR write sets the bit again.
+       For the others the outcome is free.
    * - Two failing writes close together
      - Section 5.4 gives which of them ERROR_ADDR names.
    * - A read and a write of one register that overlap
@@ -749,11 +757,12 @@ across the reset, so a read after it returns what the memory controller
 holds.
 
 After ``core_rst_n`` rises, each slice clears its table for 32 cycles. The
-ready outputs of the ingress ports stay low until every slice has finished,
-which is no earlier than 32 and no later than 48 ``core_clk`` cycles after
-the rise. A request presented before that is accepted in the first cycle in
-which its ready is high, and is handled like any other. ``m_axi_rready`` and
-``m_axi_bready`` rise once the core logic has left reset.
+ready outputs of the ingress ports stay low until every slice has finished.
+They are low at each of the first 32 rising edges of ``core_clk`` after
+``core_rst_n`` rises, and a request presented before that is accepted no
+later than the 48th, and is handled like any other. ``m_axi_rready`` and
+``m_axi_bready`` rise no later than five ``core_clk`` cycles after
+``core_rst_n`` rises.
 
 The Lite port sees the core reset through a synchronizer. Within three
 ``lite_clk`` cycles of the assertion, its ready outputs fall at a
@@ -762,9 +771,10 @@ cycle. An access accepted before that is completed as follows:
 
 * A read is answered with OKAY. A core-domain register read while the core
   is in reset returns its reset value, with STATUS bit 8 set.
-* A command to the core (section 6.1) that has not been answered when the
-  Lite side sees the reset is answered with SLVERR. Any effect it had is
-  lost with the core state, and it does not take effect after the reset.
+* A command to the core (section 6.1) whose B has not been presented when
+  the Lite side sees the reset is answered with SLVERR. Any effect it had is
+  lost with the core state, and it does not take effect after the reset. A
+  CONTROL write cut this way still takes bit 0, which is Lite state.
 * Any other write completes normally.
 
 The Lite port reopens once the core has left reset and the table clear has
@@ -816,10 +826,16 @@ Item                           Value
 =============================  ================================================
 Offered load                   One request per cycle over both ports, reads and
                                writes alternating on each port, two-beat bursts
-                               to uniformly random lines, with the first 64
-                               requests offered back to back
-Memory controller              Ready always high, R beats (two, back to back)
-                               and B 20 cycles after the request
+                               to uniformly random lines. The first 65
+                               requests wait at the start, each later one is
+                               offered one cycle after the one before, and a
+                               request not yet accepted keeps its place on its
+                               channel.
+Memory controller              Ready always high. The two R beats back to back
+                               20 cycles after the AR handshake, and B 20
+                               cycles after the AW handshake or one cycle after
+                               the handshake of the last W beat, whichever is
+                               later.
 Warm-up                        2,000 ``core_clk`` cycles
 Window                         10,000 ``core_clk`` cycles
 Figure                         ``requests_per_kcycle``, line transfers per
@@ -830,7 +846,7 @@ Occupancy                      Requests accepted and not yet completed at the
 =============================  ================================================
 
 The memory port's W and R channels are exactly full at this load, so a cycle
-lost there is never made up. The 64 requests offered at the start fill the
+lost there is never made up. The requests offered at the start fill the
 block's queues to their working depth, and the window then measures the rate
 that the block sustains with that backlog.
 
