@@ -72,12 +72,14 @@ r33  SDC views as sign-off's     flat       +104.2      0    +7.05      --      
                                  timing                                                114,315
 r34  release 1.2, make signoff   sign-off   +93.9 /     0    +7.1 /     0         0 /  16,460 /
                                             +119.2           +7.1                 0    114,315
-r35  read-error change in metal  sign-off   -- /        0    -- /       0         -- /  -- /
-     only (top)                  checks     +62.6            +7.0                 --   114,315
+r35  read-error change in metal  sign-off   -- /        0    -- /       0         --   -- /
+     only (top)                  checks     +62.6            +7.0                      114,315
 r36  release runs of 1.3         sign-off   +93.9 /     0    +7.1 /     0         0 /  16,460 /
                                             +62.6            +7.0                 0    114,315
 r37  release 1.3, make signoff   sign-off   +93.9 /     0    +7.1 /     0         0 /  16,460 /
                                             +62.6            +7.0                 0    114,315
+r38  release 1.3 rebuilt, and    sign-off   +93.9 /     0    +7.1 /     0         0 /  16,460 /
+     figures for the documents              +62.6            +7.0                 0    114,315
 ===  ==========================  =========  ==========  ===  =========  ========  ===  ================
 
 Where two figures stand in one cell, the first is ``pos_slice`` and the
@@ -141,3 +143,4 @@ figures that later runs are compared with.
 * r35: read-error change of release 1.3 in metal only, from the first ECO file to sign-off's timing, frozen and equivalence passing (r35_read_error_eco.rst)
 * r36: release runs of 1.3 (r36_release.rst)
 * r37: make signoff of release 1.3 from a clean checkout (r37_make_signoff.rst)
+* r38: release 1.3 rebuilt on a new machine, and the clock, hold and timing-view figures of the documents measured again (r38_document_figures.rst)
