@@ -255,7 +255,7 @@ The findings are listed below.
      - The die height of 268.92 um (north band 60.48 um) is half a
        2.16 um step off the grid that the slices and rows are placed on.
      - Low
-     - North band 59.40 um, die 432.432 x 267.840 um (115,824 um2,
+     - North band 59.40 um, die 432.432 x 267.840 um (115,823 um2,
        ratio 1.61).
      - Floorplan check on the routed top (run r16).
    * - DR-21
@@ -266,10 +266,10 @@ The findings are listed below.
        ``pt_din``.
      - Medium
      - Sign-off's window is 50 ps either side of the mean, register by
-       register. The earliest west register lies 45.6, 44.6 and 43.0 ps
-       before the mean at SS, TT and FF (run r24), which the plan now
-       states. The margin is thin, so the gap is not to be widened.
-     - Sign-off ``clocks`` (port skew) on the routed top, run r24.
+       register. Section 5 of the plan states where the earliest west
+       register lies. The margin is thin, so the gap is not to be widened.
+     - Sign-off ``clocks`` (port skew) on the routed top, runs r24 and
+       r38.
    * - DR-22
      - The repair at global routing leaves hold misses of up to 25 ps to
        the ECO, which adds one delay cell per endpoint per round for at most
@@ -287,25 +287,24 @@ The findings are listed below.
        inputs of a slice, while section 12.10 expects few at the SRAM pins.
      - Low
      - The routed layouts need fewer, because the SRAM inputs are driven
-       through logic and wire: 188 hold cells at the slice's SRAM inputs,
-       13 at the top's, and +14.1 ps of hold at FF at the top's read-return
-       banks. Section 12.9 now gives these figures.
-     - Run r24.
+       through logic and wire. Section 12.9 gives the hold cells at the
+       SRAM inputs of the delivered layouts.
+     - Runs r24 and r31.
    * - DR-24
      - The west strip is clocked about 70 ps before the east strip, so the
        stage path from west to east loses that much hold, which the class
        table did not count.
      - Low
-     - The path crosses 420 um through three repeaters and keeps +66.0 ps
-       of hold at FF and +212.0 ps at SS (run r24), so it needs no cell.
-     - Timing of the routed top with the slices' views, run r24.
+     - The path crosses 420 um through three repeaters and keeps +71.6 ps
+       of hold at FF and +215.7 ps at SS (run r38), so it needs no cell.
+     - Timing of the routed top with the slices' views, runs r24 and r38.
    * - DR-25
      - The ``lite_clk`` trunk matches the insertion inside the block only.
        An offset between ``core_clk`` and ``lite_clk`` at the pins adds to
        the crossing paths' skew.
      - Low
-     - The crossings keep +21.8 ps (``core_clk`` to ``lite_clk``) and
-       +34.0 ps (``lite_clk`` to ``core_clk``) of hold at FF (run r24). The
+     - The crossings keep +31.1 ps (``core_clk`` to ``lite_clk``) and
+       +17.2 ps (``lite_clk`` to ``core_clk``) of hold at FF (run r38). The
        integration notes give the offset that the parent may leave at the
        pins while the block keeps its +5 ps.
      - Integration notes, section 4.1.
@@ -325,7 +324,7 @@ The findings are listed below.
        not a ripple carry, and its cells include the registered enable and
        every reset (27 NOR2 and 14 AOI/OAI standing as NAND2 or NOR2).
        Timed with slews, its longest path keeps +628 ps at SS in the slice
-       and +620 ps at the top (section 12.11).
+       and +632 ps at the top (section 12.11).
      - ``make spare-timing-LEVEL`` and the spare reports of both levels
        (run r28).
    * - DR-27

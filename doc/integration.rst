@@ -17,7 +17,7 @@ from west to east on its own clock, through two pipeline registers. The
 block's behaviour at its ports is given in the Hawkshead-PoS interface, and
 its internal plan in the Hawkshead-PoS specification.
 
-The block is one hard macro of 432.432 x 267.840 um (115,824 um2), placed in
+The block is one hard macro of 432.432 x 267.840 um (115,823 um2), placed in
 R0 with its north edge towards the mesh. It routes M1 to M7 inside its
 outline and carries its own supply mesh on M8 and M9, the kit's top layers,
 so the parent routes around it. It holds ``pos_slice``
@@ -28,18 +28,19 @@ R0.
 ======
 
 The pins are placed by edge and layer as listed below, counted from the
-block's LEF abstract (run r19). North and south pins lie on the vertical
-layers M5 and M7, and west and east pins on the horizontal layer M4.
+block's LEF abstract of the delivered layout (run r35). North and south pins
+lie on the vertical layers M5 and M7, and west and east pins on the
+horizontal layer M4.
 
 =====  =====  ==================================================  =====
 Edge   Layer  Ports, from west to east or from south to north      Pins
 =====  =====  ==================================================  =====
-North  M5     ``s0_axi_``, clocks, resets and scan,                881
+North  M5     ``s0_axi_``, clocks, resets and scan,                892
               ``s_axil_`` in the centre, ``s1_axi_``
-North  M7     ``s0_axi_``, ``s_axil_``, ``lite_clk``, scan,        673
+North  M7     ``s0_axi_``, ``s_axil_``, ``lite_clk``, scan,        662
               ``s1_axi_``
-South  M5     ``m_axi_``                                           416
-South  M7     ``m_axi_``                                           314
+South  M5     ``m_axi_``                                           424
+South  M7     ``m_axi_``                                           306
 West   M4     ``pt_clk``, ``pt_rst_n``, ``pt_din``                 578
 East   M4     ``pt_dout``                                          576
 =====  =====  ==================================================  =====
@@ -107,38 +108,40 @@ port completed could stop both ports.
 ----------
 
 The three clocks are listed below with their insertion delay inside the
-block, the late arrival from the clock pin at the registers and SRAMs, at
-SS, TT and FF (``make model-compare``, run r24). The parent's tree must
+block, the late arrival from the clock pin at the registers and SRAMs with
+the 5% OCV derate, at SS, TT and FF (run r38, the top timed with the slices'
+views on sign-off's extraction). The parent's tree must
 deliver each clock to its pin with the edges that the table gives, and must
 allow for these delays when it balances the block against its own registers.
 
 ==========  ========  =============================  ===============  ===============  ===============
 Clock       Period    Relation at the pins           SS (ps)          TT (ps)          FF (ps)
 ==========  ========  =============================  ===============  ===============  ===============
-core_clk    1.25 ns   Main clock                     361 (343-401)    269 (254-299)    216 (202-243)
-lite_clk    2.5 ns    ``core_clk`` divided by two,   368 (367-369)    273 (272-274)    220 (219-221)
+core_clk    1.25 ns   Main clock                     385 (362-421)    288 (273-322)    233 (220-267)
+lite_clk    2.5 ns    ``core_clk`` divided by two,   385 (384-385)    285 (284-286)    229 (228-230)
                       each rising edge on a rising
                       edge of ``core_clk``
-pt_clk      1.0 ns    Asynchronous to both           349 (300-397)    273 (226-320)    230 (184-275)
+pt_clk      1.0 ns    Asynchronous to both           344 (303-384)    269 (228-309)    226 (187-265)
 ==========  ========  =============================  ===============  ===============  ===============
 
 The insertion delays are given as the mean, with the earliest and latest
-register in parentheses. Inside the block ``core_clk`` reaches the slices'
-clock pins first (139 ps at SS), and each slice's own tree then brings its
-registers to about the same arrival as the top's. ``lite_clk`` gets a trunk
-of the core tree's own buffers at its root, sized so that its registers
-follow the mean of ``core_clk`` at every corner: 7, 4 and 3 ps later at SS,
-TT and FF. The ``pt_clk`` registers of the west strip, which capture
+register in parentheses. The spare flops (section 8) are left out, since
+their leaves are fed apart from the logic's. Inside the block ``core_clk``
+reaches the slices' clock pins first (129 to 133 ps at SS), and each
+slice's own tree then brings its registers to about the same arrival as the
+top's. ``lite_clk`` gets a trunk of the core tree's own buffers at its
+root, sized so that its registers follow the mean of ``core_clk`` at every
+corner: 0.3, 2.4 and 3.5 ps earlier at SS, TT and FF. The ``pt_clk`` registers of the west strip, which capture
 ``pt_din``, are clocked earlier than those of the east strip, which drive
 ``pt_dout``, and each strip lies within the port skew about the mean.
 
 The two clocks must arrive at the block's pins with their rising edges
 aligned. Every path between ``core_clk`` and ``lite_clk`` is timed as
 synchronous, with one ``core_clk`` cycle, and at FF the crossings keep
-+21.8 ps of hold from ``core_clk`` to ``lite_clk`` and +34.0 ps from
-``lite_clk`` to ``core_clk`` (run r24). The block keeps +5 ps of hold on
-them while ``lite_clk`` reaches its pin no more than 16 ps after
-``core_clk`` and no more than 29 ps before it. A larger offset, or any
++31.1 ps of hold from ``core_clk`` to ``lite_clk`` and +17.2 ps from
+``lite_clk`` to ``core_clk`` (run r38). The block keeps +5 ps of hold on
+them while ``lite_clk`` reaches its pin no more than 26 ps after
+``core_clk`` and no more than 12 ps before it. A larger offset, or any
 offset that the parent leaves, must be entered in the parent's constraints
 as a clock latency and closed in flat timing of the parent.
 
@@ -187,20 +190,20 @@ block again once the Lite port has reopened.
 4.3 Scan
 --------
 
-The block has seven scan chains, each of one clock domain, listed below
-(Hawkshead-PoS specification, section 7). ``scan_en`` and ``test_mode`` are
-1 in the ``shift`` mode and 0 in functional operation, and ``test_mode``
-bypasses the reset synchronizers so that the tester drives each reset
-straight.
+The block has seven scan chains, each of one clock domain, listed below.
+Their lengths are given in the Hawkshead-PoS specification, section 7.
+``scan_en`` and ``test_mode`` are 1 in the ``shift`` mode and 0 in
+functional operation, and ``test_mode`` bypasses the reset synchronizers so
+that the tester drives each reset straight.
 
 =====  ==================================  ==========  ================================
 Chain  Ports                               Clock       Registers
 =====  ==================================  ==========  ================================
-0      ``scan_in[0]``, ``scan_out[0]``     core_clk    9,380, the top's core domain
-1      ``scan_in[1]``, ``scan_out[1]``     lite_clk    73, the Lite registers
-2      ``scan_in[2]``, ``scan_out[2]``     pt_clk      1,153, the pass-through
-3-6    ``scan_in[3]`` to ``[6]``,          core_clk    8,050 each, ``u_slice0`` to
-       ``scan_out[3]`` to ``[6]``                      ``u_slice3``
+0      ``scan_in[0]``, ``scan_out[0]``     core_clk    The top's core domain
+1      ``scan_in[1]``, ``scan_out[1]``     lite_clk    The Lite registers
+2      ``scan_in[2]``, ``scan_out[2]``     pt_clk      The pass-through
+3-6    ``scan_in[3]`` to ``[6]``,          core_clk    ``u_slice0`` to ``u_slice3``,
+       ``scan_out[3]`` to ``[6]``                      one each
 =====  ==================================  ==========  ================================
 
 The kit's scan flop has only an inverted output, so a chain may invert
@@ -226,8 +229,8 @@ Array                            26.136 um square, a quarter of the slice pitch,
 Rows                             on the slices' centre line (y = 115.56 um) and
                                  every pitch above and below it
 Bumps                            80 VDD and 80 VSS
-Power at the workload activity   204.4 mW (run r19)
-Current                          292 mA per rail, about 3.7 mA a bump
+Power at the workload activity   206.77 mW (run r36)
+Current                          295 mA per rail, about 3.7 mA a bump
 ===============================  ===================================================
 
 ``scripts/bump_plan.py`` writes these points from the routed layout. A chip
@@ -236,21 +239,21 @@ own feed points.
 
 The static IR drop limit of 3% per rail is shared between the block's
 levels, since their drops add. The drops measured from the bumps are listed
-below.
+below (the slice in run r34, the top in run r36).
 
 =============================  ========  ==============  ==============
 Level                          Share     VDD             VSS
 =============================  ========  ==============  ==============
-``hawkshead_pos``, bumps to    2.0%      1.46%           1.65%
+``hawkshead_pos``, bumps to    2.0%      1.51%           1.66%
 the slices' pins
 ``pos_slice``, its pins to     1.0%      0.30%           0.27%
 its cells
-Block, bumps to cells          3.0%      1.77%           1.93%
+Block, bumps to cells          3.0%      1.81%           1.93%
 =============================  ========  ==============  ==============
 
 The block's 3% covers the drop from the bumps down. Where the chip holds the
 requirements' 3% per rail from its own supply points to the cells instead,
-its grid and bumps may take the rest, about 1.0% on the worse rail. The
+its grid and bumps may take the rest, about 1.1% on the worse rail. The
 figures rest on the project's SRAM powers (4 mW per 64x256, 2 mW per 128x64,
 1 mW per 32x46), which are estimates.
 
@@ -306,9 +309,9 @@ Spare report       ``views/LEVEL.spares.txt``      yes         Spare groups, the
 
 The kit's SRAMs have no layout, so their cells stay empty in both GDS files
 and must be filled from the memory vendor's views. The top's own Liberty
-views (9 MB each) are built but not committed. The cell reports of run
-r19 give 0 off-list instances at both levels, with SLVT at 0.4% of
-the slice's instances and 0.9% of the top's.
+views (9 MB each) are built but not committed. The committed cell
+reports of the delivered layouts give 0 off-list instances at both levels
+and the SLVT share of each.
 
 7.2 Timing model of the slice
 -----------------------------
@@ -335,13 +338,13 @@ fast      FF                             hold
 ========  =============================  ========================
 
 Against flat timing of the top with the slices' netlists and parasitics at
-SS, TT and FF (``make model-compare``), the views of release 1.2 (run r32)
-agree within 0.4 ps on every input class, and read the output classes up
-to 1.52 ps optimistic for setup (FF ``stat_output``) and 0.42 ps for hold;
-those of release 1.1 (run r24) read 1.2 ps and 0.6 ps. The slice's output buffers drive
-13 to 27 ps of wire inside the slice, and a parent that times the slice by
-its view times that net in two pieces at the pin, which the view cannot
-carry. No class reads setup more than 2.6 ps pessimistic. A parent that
+SS, TT and FF (``make model-compare``, run r38), the views read no input
+class more than 0.4 ps optimistic, and the output classes up to 1.53 ps
+optimistic for setup (FF ``stat_output``) and 0.44 ps for hold (SS
+``req_output``). The slice's output buffers drive 13 to 27 ps of wire
+inside the slice, and a parent that times the slice by its view times that
+net in two pieces at the pin, which the view cannot carry. No class reads
+setup more than 2.4 ps pessimistic. A parent that
 closes timing on the views must keep 2 ps of margin on paths that leave
 the slice's outputs and 0.5 ps on paths into its inputs, or time the slice
 flat. All timing through the SRAMs rests on their typical-only views with
@@ -403,14 +406,13 @@ The following items are open or rest on estimates.
 
 * SRAM timing and power come from typical-only views and the project's
   figures, with derates of 1.4 late at SS and 0.8 early at FF.
-* The placed cells are well above the requirements' estimate: about 187,600
-  in the whole block against 121,000 (Hawkshead-PoS specification, section
-  11), most of them repair and port-buffer cells and the top's larger
-  netlist.
-* The slice's timing views read the output classes up to 1.52 ps
-  optimistic against flat timing (section 7.2).
+* The placed cells of the whole block are well above the requirements'
+  estimate of 121,000 (Hawkshead-PoS specification, section 11), most of
+  them repair and port-buffer cells and the top's larger netlist.
+* The slice's timing views read the output classes slightly optimistic
+  against flat timing (section 7.2).
 * The ``pt_clk`` west strip is clocked ahead of the east strip by design,
-  and its earliest register lies 45.6 ps before the mean at SS, against the
-  50 ps of port skew allowed.
+  and its earliest register lies close to the 50 ps of port skew allowed
+  (Hawkshead-PoS specification, section 5).
 * Several outcomes that the Hawkshead-PoS interface states are not checked
   by the testbench. The README lists them.

@@ -19,7 +19,8 @@ requests to the same line, and dispatches it to the memory controller when
 the line is free. Read data returns through a buffer at the top.
 
 The block is built on ASAP7 with the restricted cell list of section 13, at
-800 MHz. It has about 121,000 placed cells and 32 SRAMs. Timing is signed
+800 MHz. It has 32 SRAMs, and section 11 gives its placed cells against
+the requirements' estimate of about 121,000. Timing is signed
 off at SS (0.63 V, 100 C) with 5% OCV, and hold also at FF. The targets come
 from the Hawkshead-PoS requirements. What is seen at the ports and registers
 is given in the Hawkshead-PoS interface.
@@ -28,17 +29,16 @@ is given in the Hawkshead-PoS interface.
 ----------
 
 The design has two levels, listed below with the estimate of the
-requirements, the cells of the synthesized netlist and the placed cells of
-the routed layout without fill (run r18). Section 11 gives the counts by
-unit and by class.
+requirements. Section 11 gives the cells of the synthesized netlists and of
+the routed layouts, by unit and by class.
 
-===============  ===================  =====================  ========  ===========  ========
-Level            Kind                 Placed                 Estimate  Synthesized  Layout
-===============  ===================  =====================  ========  ===========  ========
-hawkshead_pos    top, 4 SRAMs         once                   17,000    30,142       60,469
-pos_slice        partition, 7 SRAMs   4 times, ``u_slice0``  26,000    27,441       34,722
+===============  ===================  =====================  ========
+Level            Kind                 Placed                 Estimate
+===============  ===================  =====================  ========
+hawkshead_pos    top, 4 SRAMs         once                   17,000
+pos_slice        partition, 7 SRAMs   4 times, ``u_slice0``  26,000
                                       to ``u_slice3``
-===============  ===================  =====================  ========  ===========  ========
+===============  ===================  =====================  ========
 
 The slice is instantiated without parameter overrides, so its tracker size
 is the package constant ``TRACKER_ENTRIES`` (64 to 128, now 128).
@@ -316,21 +316,21 @@ four read-return SRAMs. ``lite_clk`` drives the 75 Lite registers, and
 clock-tree stage, partly by the tree builder and partly by the project's own
 script (``flow/scripts/cts_repair.tcl``), to the plan derived in section
 12.10. The trees and their mean late arrival at the registers of the routed
-layouts are listed below (run r24, the slice timed alone, the top with the
-slices' views).
+layouts, with the 5% OCV derate and the spare flops left out, are listed
+below (run r38, the slice timed alone, the top with the slices' views).
 
 ====================  ==============================================  ===============
 Tree                  Structure                                       SS / TT / FF
                                                                       (ps)
 ====================  ==============================================  ===============
-``core_clk``, top     Tree builder, up to 11 levels. The slice        361 / 269 / 216
+``core_clk``, top     Tree builder, up to 11 levels. The slice        385 / 288 / 233
                       pins are fed ahead by the slice's insertion.
-``lite_clk``          Tree builder, 2 levels, under a trunk of 17     368 / 273 / 220
+``lite_clk``          Tree builder, 2 levels, under a trunk of 17     385 / 285 / 229
                       ``BUFx12f`` stages
-``pt_clk``            Own tree from the pin: 8 branches a buffer,     349 / 273 / 230,
+``pt_clk``            Own tree from the pin: 8 branches a buffer,     344 / 269 / 226,
                       leaves of at most 32 registers, a trunk of      west strip
-                      repeaters 150 um apart to the east strip        about 95 ahead
-``core_clk``, slice   Tree builder, 7 levels, 64 clock gates, the     212 / 163 / 135
+                      repeaters 150 um apart to the east strip        about 70 ahead
+``core_clk``, slice   Tree builder, 7 levels, 64 clock gates, the     242 / 188 / 158
                       single-buffer chain at the root taken out
 ====================  ==============================================  ===============
 
@@ -366,8 +366,8 @@ captures ``pt_din``, is clocked about 70 ps ahead of the east strip at SS,
 as the clock-tree stage estimates it, by near stages on its branch. The reset synchronizer between the strips gets
 a branch of its own, padded to arrive midway, so that it sits at the mean
 arrival and becomes the reference of the port budgets. On the routed top the
-earliest west register lies 45.6 ps before the mean at SS, 44.6 at TT and
-43.0 at FF, inside the 50 ps of port skew that sign-off allows (run r24), so
+earliest west register lies 38.1 ps before the mean at SS, 37.9 at TT and
+36.9 at FF, inside the 50 ps of port skew that sign-off allows (run r38), so
 the gap must not grow. The tree builder had fed both strips from the middle of the die,
 200 um east of the west strip, at about 350 ps.
 
@@ -433,10 +433,10 @@ own, so no chain crosses a clock. The chains are assigned as follows.
 =====  ==========  =========================================  ================
 Chain  Clock       Registers                                  Length
 =====  ==========  =========================================  ================
-0      core_clk    Top, core domain                           9,380
-1      lite_clk    Lite registers                             73
-2      pt_clk      Pass-through stages                        1,153
-3-6    core_clk    ``u_slice0`` to ``u_slice3``, one each      8,050 each
+0      core_clk    Top, core domain                           9,767
+1      lite_clk    Lite registers                             75
+2      pt_clk      Pass-through stages                        1,224
+3-6    core_clk    ``u_slice0`` to ``u_slice3``, one each      8,158 each
 =====  ==========  =========================================  ================
 
 Once the clock tree stands, each chain is stitched again so that the flops
@@ -509,7 +509,7 @@ slice, the bands and the strips. The first placement gave a slice of
 89.9 x 177.1 um and a die of 420.3 x 262.4 um (ratio 1.60) with channels of
 11.66 um (run record r02). The outline at closure is a slice of
 92.880 x 183.600 um (17,053 um2) and a die of 432.432 x 267.840 um
-(115,824 um2, ratio 1.61), with a north band of 59.40 um, a south band of
+(115,823 um2, ratio 1.61), with a north band of 59.40 um, a south band of
 22.68 um, side strips of 11.88 um and channels of 11.664 um (run r14 and
 section 12.1).
 
@@ -565,12 +565,12 @@ a quarter of the slice pitch, 26.136 um, with the rails alternating as on a
 checkerboard. The rows stand on the slices' centre line (y = 115.56 um) and
 every pitch above and below it, and the columns repeat with the slice row,
 so that every slice has the same bumps of each rail over it. Each rail has a
-bump every 37 um on the diagonals, with 80 VDD and 80 VSS bumps, about
-3.6 mA a bump. The bumps stand for the chip's supply above M9, which must
-feed each point at that current. Every bump lies over the M9
-straps of its rail, and the IR analysis takes nine points on each such strap
-under the pad (three across, three along) as its sources. The list is written
-from the routed layout by ``scripts/bump_plan.py``.
+bump every 37 um on the diagonals, with 80 VDD and 80 VSS bumps. The bumps
+stand for the chip's supply above M9, which must feed each point at the
+current given in the Hawkshead-PoS integration notes, section 5. Every bump
+lies over the M9 straps of its rail, and the IR analysis takes nine points
+on each such strap under the pad (three across, three along) as its sources.
+The list is written from the routed layout by ``scripts/bump_plan.py``.
 
 10.3 IR drop
 ------------
@@ -587,8 +587,8 @@ hawkshead_pos  2.0%      The bumps to the partition pins
 
 The top's share covers the drop to the slices' supply pins, so it must be
 measured with the slices' current flowing. The top's analysis therefore loads
-each slice with its own total power, taken from that slice's power run
-(37.8 mW), together with the top's own cells and its four read-return banks.
+each slice with its own total power, taken from that slice's power run,
+together with the top's own cells and its four read-return banks.
 The slice's SRAMs alone are 56 mW of the 72 mW of SRAM power, so leaving them
 out would hide most of the drop. Both analyses take their activity from the
 testbench's workload run.
@@ -614,18 +614,16 @@ and first-dispatch goals are given in the Hawkshead-PoS interface, section 8.
 Item                                  ``pos_slice``           ``hawkshead_pos``
 ====================================  ======================  ======================
 Cells, estimate of the requirements   26,000                  17,000
-Cells, synthesized (RTL 1bc76e2)      27,441                  30,097
-Registers, synthesized                8,050                   10,614
+Cells, synthesized                    27,441                  30,207
+Registers, synthesized                8,050                   10,633
 SRAMs                                 7                       4
 Static IR drop                        1.0% from its pins      2.0% from the bumps
 Utilization                           54%                     set by the die
 Die area, limit                       17,200 um2              117,000 um2
 ====================================  ======================  ======================
 
-The top's count is that of release 1.2 (run r32), whose slice views time
-the black boxes a little differently (30,139 in the first layouts of
-release 1.2, 30,158 in release 1.1 and 30,142 in release 1.0). The slice synthesizes
-near its estimate. The top is 1.8 times its estimate,
+The cell counts are sign-off's, of release 1.3 (run r36). The slice
+synthesizes near its estimate. The top is 1.8 times its estimate,
 because the read-return buffer and the response merge keep the ID and state
 of 64 lines and 64 write slots per port in flops. Its registers by unit are
 1,896 in each read-return buffer, 1,475 in the memory port, 1,153 in the
@@ -715,7 +713,8 @@ from setup repair, hold cells, the clock tree and port buffers, and read
 script therefore sizes the core for the netlist's area times 1.094 at 54%:
 4,964 um2 of cells, 3,746 um2 of macros and 117 um2 of taps give a core of
 90.720 x 181.440 um and, with the 1.08 um margin rounded up to the 0.432 and
-2.16 um steps, a slice of 92.880 x 183.600 um. It routes at 53.5% (run r14).
+2.16 um steps, a slice of 92.880 x 183.600 um. Section 15.3 gives its
+routed utilization.
 The figures of each run are in the run records (runs/).
 
 12.2 Die and bands
@@ -899,8 +898,8 @@ one or two buffers. A slice has 813 SRAM input pins (4 x 53, 73 and
 buffers or 60 um2. A second buffer on each would add about 800 cells and
 60 um2 per slice. The halos leave room for up to five buffers on each pin.
 The routed layouts need fewer, because most SRAM inputs are driven through
-logic and wire: 188 hold cells at the slice's SRAM inputs and 13 at the
-top's, where the read-return banks keep +14.1 ps of hold at FF (run r24).
+logic and wire: 31 hold cells at the slice's SRAM inputs and 8 at the
+top's (run r31).
 
 12.10 Clock insertion, hold and margins
 ---------------------------------------
@@ -1145,7 +1144,8 @@ to fail in every case written for it.
 ---------------
 
 Besides the sign-off command, the project's own scripts cover the items
-below. Their results on the routed layouts are in runs/ (run r11).
+below. Their results on the routed layouts of release 1.3 are in run
+record r37.
 
 =============================  ==================================  ============================
 Check                          Target                              Command
